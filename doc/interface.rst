@@ -1,0 +1,156 @@
+Lacewing-MCTX interface
+=======================
+
+This is what you see at the ports and registers of ``lacewing_mctx``. Times
+are core clock edges numbered as in the specification (Lacewing-MCTX
+specification, Edge numbering): edge 0 is the first edge after the core
+reset synchronizer has released, and frame n starts at F(n) = 264 + 352 n.
+
+Ports
+-----
+
+=================  ===  =====  =========  ================================================
+port               dir  width  clock      function
+=================  ===  =====  =========  ================================================
+clk                in   1      core_clk   core clock, 140.8 MHz (25 MHz in shift)
+rst_n              in   1      async      core reset, active low, at least 80 ns
+bst_valid          in   1      core_clk   burst word valid
+bst_ready          out  1      core_clk   burst word accepted at an edge with bst_valid
+bst_carrier        in   4      core_clk   carrier of the burst word
+bst_data           in   32     core_clk   burst bits, bit k mod 32 of word k div 32
+bst_strobe         in   1      core_clk   timeslot strobe from the frame timer, one cycle
+iq_valid           out  1      core_clk   output sample valid, one cycle in 11
+iq_i               out  16     core_clk   output I, signed
+iq_q               out  16     core_clk   output Q, signed
+pclk               in   1      apb_clk    APB clock, 50 MHz (25 MHz in shift)
+presetn            in   1      async      APB reset, active low, at least 3 pclk cycles
+apb_psel           in   1      apb_clk    APB select
+apb_penable        in   1      apb_clk    APB enable
+apb_pwrite         in   1      apb_clk    APB direction, 1 for write
+apb_paddr          in   12     apb_clk    APB byte address, word aligned
+apb_pwdata         in   32     apb_clk    APB write data
+apb_prdata         out  32     apb_clk    APB read data
+apb_pready         out  1      apb_clk    APB ready
+apb_pslverr        out  1      apb_clk    APB error
+test_mode          in   1      static     test mode, 0 in use
+scan_en            in   1      static     scan shift enable, 0 in use
+scan_in            in   9      scan       scan chain inputs, chains 0 to 7 core, 8 APB
+scan_out           out  9      scan       scan chain outputs
+=================  ===  =====  =========  ================================================
+
+The burst input is on the west edge, the output on the east edge, the APB on
+the north edge, and clk, rst_n and the test ports on the south edge.
+
+Registers
+---------
+
+Every register is 32 bits wide and word aligned. Unused bits read 0 and
+ignore writes. An address that is not listed completes with PSLVERR and no
+effect.
+
+==============  ======  ===========  ==========================================
+address         access  reset        register
+==============  ======  ===========  ==========================================
+0x000           RO      0x4d435458   ID
+0x004           RO/W1C  0            STATUS
+0x008           RW      0            CARRIER_EN, bit c enables carrier c
+0x00c           RW      0x1000       OUT_GAIN, bits 15:0, unsigned Q4.12
+0x100 + 16 c    RW      kept         CFG_LO of carrier c, bank 0: {gain, offset}
+0x104 + 16 c    RW      kept         CFG_HI of carrier c, bank 0: bin in bits 5:0
+0x108 + 16 c    RW      kept         CFG_LO of carrier c, bank 1
+0x10c + 16 c    RW      kept         CFG_HI of carrier c, bank 1
+0x400 + 4 w     RW      kept         COEF word w (0 to 159)
+==============  ======  ===========  ==========================================
+
+STATUS bits:
+
+===  ======  ==================================================================
+bit  access  meaning
+===  ======  ==================================================================
+0    RO      configuration bank in force for the modulator
+1    RO      write window closed (between a taken strobe and the window opening)
+2    W1C     a strobe was not taken (sticky)
+3    RO      the core is out of reset and the clear pass has ended
+===  ======  ==================================================================
+
+COEF word 5 g + j holds h[128 j + g] in bits 15:0 and h[128 j + 64 + g] in
+bits 31:16 (the specification, Coefficients).
+
+Configuration fields: offset is a signed phase step per frame in units of
+2 pi/65536, gain is unsigned with 65536 as 1.0, and bin is the IFFT bin.
+
+Burst input
+-----------
+
+A word is accepted at an edge where bst_valid and bst_ready are both high.
+bst_ready is low in the cycle after each accepted word and stays low until
+the word is written into the symbol buffer, at one of the write edges e with
+(e - F(0)) mod 11 = 5. A carrier takes five words for each timeslot. Its
+sixth word waits, with bst_ready low, until the write window opens after the
+next taken strobe, and then becomes word 0 of the following timeslot. Words
+that arrive while the window is closed wait in the same way. bst_ready is low
+while the core is in reset and until F(0).
+
+Timeslots and hops
+------------------
+
+A taken strobe swaps the configuration bank and latches CARRIER_EN into the
+enables in force. The map's bank and the enables change for IFFT load steps
+registered at t_s + 4 and later, and the modulator starts the new timeslot at
+the boundary frame m_b (F(m_b) >= t_s + 448). The specification gives the
+exact rules.
+
+Where requests meet
+-------------------
+
+================================  ===============================================================
+case                              outcome
+================================  ===============================================================
+strobe during the IFFT load       bins loaded at edges from t_s + 4 use the new map and enables,
+                                  earlier ones the old, so a carrier can appear in its old bin,
+                                  its new bin, both or neither in that frame
+strobe during a carrier's pass    no effect on the pass; the timeslot starts at m_b
+two strobes within one window     the second is not taken and sets STATUS bit 2
+strobe before F(0)                not taken, sets STATUS bit 2
+several carriers on one bin       exact sum of all enabled carriers, then saturated once to 16 bits
+APB write to the bank in force    PSLVERR, no effect
+APB write while the window is     PSLVERR, no effect
+closed
+APB config read                   always allowed, returns the memory word
+APB and datapath on the context   the datapath has fixed cycles; APB waits for a free cycle
+or coefficient memory
+coefficient write while running   takes effect from the next read of that word; which output
+                                  sample first uses it is not specified
+CARRIER_EN write within 16        may take effect at that strobe or the next; the order is free
+cycles of a strobe
+OUT_GAIN write                    takes effect within 16 cycles; which sample first uses it is
+                                  not specified
+burst word and modulator read     burst writes use their own edges, so they never meet
+short burst                       the missing words keep their old contents
+long burst                        the sixth word waits for the next timeslot (see above)
+missing burst                     the carrier sends the old contents of its half
+bits past 159                     read as 0
+================================  ===============================================================
+
+Resets
+------
+
+=================  ===================================================================
+event              outcome
+=================  ===================================================================
+rst_n alone        bst_ready and iq_valid low; carrier enables 0, bank 0 in force;
+                   the clear pass zeroes delay lines, IFFT buffers, sample file and
+                   carrier state; burst bits, configuration, map and coefficients kept;
+                   every APB transfer completes with PSLVERR and no effect until the
+                   core is running; first iq_valid at F(0) + K_OUT
+transfer in flight completes with PSLVERR; a memory write may already have
+when rst_n falls   taken effect
+presetn alone      the datapath runs on; APB registers on the core side are kept; the
+                   APB side starts no new request until the acknowledge is low
+both               as both above
+=================  ===================================================================
+
+rst_n must be low for at least 80 ns and presetn for at least 3 pclk cycles.
+No port accepts a transfer while the logic behind it is in reset: bst_ready
+is low, and APB transfers end with PSLVERR while the core is in reset. While
+presetn is low, apb_pready is low.
