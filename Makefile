@@ -1,0 +1,55 @@
+# Lacewing-MCTX build
+
+SHELL      := /bin/bash
+PYTHON     ?= python3
+CONFIG     := signoff/lacewing_mctx.toml
+RTL        := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+SRAM_MODEL := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+CELL_MODEL := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+
+.PHONY: all lint model cases unit bench mutants early floorcheck ci signoff clean
+
+all: lint bench
+
+# Lint the RTL
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-PINCONNECTEMPTY \
+	  +define+FUNCTIONAL --top-module lacewing_mctx \
+	  $(SRAM_MODEL)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	  $(SRAM_MODEL)/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+	  $(SRAM_MODEL)/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
+	  $(RTL) 2>&1 | tee build/lint.log; test $${PIPESTATUS[0]} -eq 0
+
+# Reference model proofs and generated cases
+model:
+	$(PYTHON) model/run.py check
+
+cases:
+	$(PYTHON) model/run.py cases
+
+# Unit testbenches
+unit:
+	$(PYTHON) tests/unit/run_units.py
+
+# Sign-off function checks on the RTL
+bench:
+	signoff run $(CONFIG) --only lock,design,bench
+
+mutants:
+	signoff run $(CONFIG) --only lock,design,bench,mutants
+
+-include flow/flow.mk
+
+# Constraints and taps on the placed database
+early: place
+	signoff run $(CONFIG) --early build/flow/a/3_place.odb
+
+# Floorplan and scan targets on the placed database
+floorcheck: place
+	$(PYTHON) scripts/check_floorplan.py build/flow/a
+	$(PYTHON) scripts/check_floorplan.py --expect-fail tests/cases/floorplan_bad
+
+ci: lint model bench floorcheck early
+
+clean:
+	rm -rf build/flow build/signoff

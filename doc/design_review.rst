@@ -1,0 +1,182 @@
+Lacewing-MCTX design review
+===========================
+
+The plan was reviewed before design work against the requirements alone. The
+review worked concrete cases through the plan and kept only faults that it
+could show. Each row gives the failing case, its severity, the fix that the
+plan and the specification now carry, and the test or run that covers it.
+Rows R1 to R17 come from the review of the plan. Rows C1 to C5 come from a
+second reading of the plan and were checked against the design as it stands.
+
+Findings of the plan review
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The filter-bank banks collide at slot boundaries. With banks alternating
+       within a slot and a write-back latency of 3, MAC 8's write lands on the
+       next slot's first read of the same bank, 64 to 192 times a frame.
+     - serious
+     - In-place schedule with write-back latency 2, the idle cycle first in even
+       slots and last in odd ones, sums in bank u mod 2, and two tap orders chosen
+       by frame and slot parity (specification, Lanes and slots).
+     - Model proof over 80 frames, with a failing bad schedule; bank-port assertion
+       in ``mctx_pfb`` during every testbench run.
+   * - R2
+     - The output interval is 2 or 20 cycles at frame boundaries, because sample g
+       completes at different MAC positions when the lanes swap.
+     - serious
+     - The output stage re-times every sample to F(m) + 11 q + K_OUT.
+     - Workload run, FIGURE sample_interval_min_cycles and _max_cycles held to 11.
+   * - R3
+     - Odd bins are suppressed, about 80 dB below even bins, by the factor
+       (-1)^(k m) of a hop of half the transform length.
+     - serious
+     - The IFFT load negates a bin when the bin and the frame are both odd.
+     - Model tone test on every bin (fails with the negation off); hops run with
+       carriers on odd and even bins.
+   * - R4
+     - The carrier sample file is overwritten during the IFFT load, so a hopped
+       carrier jumps by a frame of latency.
+     - serious
+     - Two banks of 16 entries selected by frame parity.
+     - Hops run moving carriers between low and high bins.
+   * - R5
+     - A reused partial-sum location keeps the old sum, because the next read comes
+       before a zero write-back.
+     - serious
+     - A new sum starts from its product without a read and a completed sum is not
+       written back.
+     - Workload run against the model, every output sample.
+   * - R6
+     - An APB reset in mid-transfer clears the held address and data, and the core
+       writes address 0 with data 0.
+     - serious
+     - The crossing's address, data and direction registers take no reset. A request
+       that the core has seen completes. The APB side waits for the acknowledge to
+       fall before a new request.
+     - reset_apb and reset_both runs, APB unit test with presetn in each cycle of a
+       transfer.
+   * - R7
+     - A core reset answers PSLVERR for a coefficient write that took effect.
+     - serious
+     - The interface states that a transfer in flight when rst_n asserts ends with
+       PSLVERR and may have taken effect. rst_n is held for at least 80 ns.
+     - reset_core run, APB unit test with rst_n in each cycle of a transfer.
+   * - R8
+     - The clear pass leaves the IFFT buffers and the sample file stale, so stale
+       data reaches about 640 output samples after reset.
+     - serious
+     - The clear pass zeroes the delay lines, both IFFT buffers, the sample file and
+       the carrier state. Enables reset to 0. The first iq_valid is at F(0) + K_OUT.
+     - reset_core and reset_both runs against the model, gate-level runs from random
+       starts.
+   * - R9
+     - An SRAM clock lead of 0.4 to 0.6 ns leaves the macros' input hold negative at
+       the slow corner.
+     - serious
+     - A lead of 0.8 to 1.0 ns at the slow corner, derived from the Liberty tables
+       (Lacewing-MCTX floorplan, Clock tree).
+     - Sign-off hold at both corners and the hold-buffer share script.
+   * - R10
+     - The clk pin at the middle of the south edge sits under ``u_ifft_buf1``.
+     - minor
+     - The south pins stand in the gap between ``u_ifft_buf1`` and ``u_pfb_bank2``.
+     - Floorplan check script (pin sides).
+   * - R11
+     - The last IFFT stage cannot pair p and 63 - p in the order 0, 16, 1, 17.
+     - minor
+     - Stage 5 issues 0, 31, 1, 30 and so on.
+     - Model check of the stage-5 pairing and the IFFT unit test.
+   * - R12
+     - The burst input can overwrite the tail of the old timeslot right after the
+       strobe.
+     - minor
+     - Burst writes wait while the write window is closed, from the strobe until
+       the boundary sweep has ended.
+     - Bursts run with a burst right after the strobe.
+   * - R13
+     - The throughput goal bounded only the longest interval.
+     - minor
+     - A second goal for the shortest interval.
+     - Workload run figures.
+   * - R14
+     - Two carriers on one bin overflow the 16-bit word.
+     - minor
+     - Exact sum, then one saturation (see also C5).
+     - Hops run collision cases.
+   * - R15
+     - The modulator's strobe offset was understated.
+     - minor
+     - The timeslot starts 448 + delta cycles after the strobe, and the latency from
+       strobe to output is one constant.
+     - Hops run with strobes at every frame phase.
+   * - R16
+     - Repair to A's limits alone leaves many slew fixes for the ECO.
+     - minor
+     - A's repair runs with margins toward B's limits.
+     - The ECO's count of instances touched.
+   * - R17
+     - cells = 64000 in the limits is twice the estimate.
+     - none
+     - Not changed. It is a ceiling for the size check. The planned size is tracked
+       by the project's own cell count.
+     - Cell count at each synthesis.
+
+Cases from the second reading
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - An asynchronous core reset clears the registers that drive an SRAM's address
+       and enable within the macro's hold window, so a read can disturb two rows and
+       a write can land elsewhere in memories that the plan keeps.
+     - serious
+     - The registers at the macro pins take no asynchronous reset, and their enables
+       are cleared at the next edge while the core is in reset. The write data is
+       driven from registers without reset.
+     - Structure of the wrappers; reset_core run checks the kept coefficients,
+       configuration and bursts.
+   * - C2
+     - A configuration write soon after the strobe overwrites the bank that the tail
+       of the old timeslot still uses, or the one the next timeslot will use.
+     - serious
+     - Configuration writes end with PSLVERR and no effect while the write window is
+       closed and when they address the bank in force. The modulator changes banks
+       at the boundary sweep.
+     - apb run (PSLVERR inside the window and on the bank in force).
+   * - C3
+     - A sixth word for a carrier is accepted into a full timeslot and lost.
+     - serious
+     - Five words a timeslot. The sixth waits in the holding register with
+       bst_ready low until the window opens for the next timeslot.
+     - Bursts run (long burst).
+   * - C4
+     - After a core reset the kept configuration comes back with its banks
+       exchanged after an odd number of strobes.
+     - minor
+     - Reset selects bank 0 for the map and the modulator, and software writes both
+       banks before it enables a carrier (interface, Resets).
+     - reset_core run against the model.
+   * - C5
+     - Three carriers on one bin overflow a 17-bit sum, and saturating after each
+       addition depends on the order.
+     - minor
+     - The exact sum of every enabled carrier on the bin, saturated once to 16 bits.
+     - Hops run with three and sixteen carriers on one bin.
