@@ -5,7 +5,7 @@ PYTHON     ?= python3
 CONFIG     := signoff/lacewing_mctx.toml
 RTL        := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 SRAM_MODEL := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-CELL_MODEL := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+CELL_MODEL := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 
 .PHONY: all lint model cases unit bench mutants early floorcheck ci signoff clean
 
@@ -14,7 +14,8 @@ all: lint bench
 # Lint the RTL
 lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-PINCONNECTEMPTY \
-	  +define+FUNCTIONAL --top-module lacewing_mctx \
+	  +define+FUNCTIONAL --top-module lacewing_mctx scripts/lint.vlt \
+	  $(CELL_MODEL) \
 	  $(SRAM_MODEL)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	  $(SRAM_MODEL)/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
 	  $(SRAM_MODEL)/RM_IHPSG13_1P_64x64_c2_bm_bist.v \

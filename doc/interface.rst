@@ -67,7 +67,7 @@ STATUS bits:
 ===  ======  ==================================================================
 bit  access  meaning
 ===  ======  ==================================================================
-0    RO      configuration bank in force for the modulator
+0    RO      bank in force for the modulator, changes at F(m_b) - 416
 1    RO      write window closed (between a taken strobe and the window opening)
 2    W1C     a strobe was not taken (sticky)
 3    RO      the core is out of reset and the clear pass has ended
@@ -78,6 +78,16 @@ bits 31:16 (the specification, Coefficients).
 
 Configuration fields: offset is a signed phase step per frame in units of
 2 pi/65536, gain is unsigned with 65536 as 1.0, and bin is the IFFT bin.
+
+Starting up
+-----------
+
+After power-up the configuration memory and the symbol buffer hold no
+defined values. To reach a defined state, write configuration bank 1 of every
+carrier, strobe, write bank 0 and all coefficient words, and then reset the
+core with rst_n. Configuration and coefficients survive that reset, the
+carrier state is cleared, and you can then write CARRIER_EN and strobe to
+start the first timeslot.
 
 Burst input
 -----------

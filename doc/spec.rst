@@ -65,8 +65,8 @@ Word address is {half, carrier[3:0], word[2:0]}. Words 5 to 7 of each carrier
 are never written. The modulator reads the half in force; the burst input
 writes the other half.
 
-bst_ready is a register. It is low while the core is in reset and before edge
-F(0). A word is accepted at an edge where bst_valid and bst_ready are both
+bst_ready is a register. It is low while the core is in reset and until edge
+F(0), so the first word can be accepted at edge F(0) + 1. A word is accepted at an edge where bst_valid and bst_ready are both
 high, and it is then held in a one-word holding register, with bst_ready low,
 until it is written. A held word for carrier c is written at the first write
 edge e after its acceptance where
@@ -190,7 +190,7 @@ The Gaussian phase table G has 8 x 64 signed entries. For the row r = 4 d0 +
 with a_i = 1 - 2 d_i and x = (f + 0.5)/64. q(t) is the integral from 0 to t of
 the GSM frequency pulse with BT = 0.3 (TS 45.004), truncated to 3 symbols,
 shifted to start at 0 and scaled so that q(3) = 1/2. The values lie within
-+-49152 (17 bits).
++-32641 and are held in 17 bits.
 
 The sine table has 256 entries S[i] = floor(32767 sin(2 pi (i + 0.5)/1024) + 0.5).
 SIN(p) for the 10-bit p with quadrant p div 256 and index j = p mod 256 is
@@ -232,7 +232,8 @@ with the exact sum over any number of carriers (at most 16, so 21 bits hold
 it), sgn = -1 when both bin(i) and n are odd and +1 otherwise, and sat16
 clamping to -32768 to 32767. I and Q are formed alike. A bin with no carrier
 is 0. The negation cancels the factor (-1)^(k m) of a hop of half the
-transform length, without which odd bins land in the prototype's stopband.
+transform length. Without it an odd bin moves by 200 kHz onto the
+prototype's passband edge, where a tone at the bin centre loses 5 dB.
 
 IFFT
 ----
@@ -358,8 +359,16 @@ presetn must stay low for at least 3 APB cycles.
 After a core reset the clear pass (edges 0 to 263) zeroes the four delay-line
 banks, both IFFT buffers, the carrier sample file and the carrier state of the
 context memory. Burst bits, carrier configuration, the map registers and
-coefficients are kept. Every carrier's enable is 0 and bank 0 is in force, so
-software writes both configuration banks before it enables a carrier. The
+coefficients are kept. Every carrier's enable is 0, bank 0 is in force for the map and the
+modulator, the modulator reads symbol half 0 and bursts go to half 1. Every
+wcnt(c) is 0, the write window is open and the holding register is empty, so
+a word held when rst_n asserts is lost. Software writes both configuration
+banks before it enables a carrier.
+
+After power-up the configuration memory holds no defined values, and
+phase_off accumulates the offset of bank 0 from the first sweep on. To start
+from a defined state, write bank 1, strobe, write bank 0 and the
+coefficients, then reset the core before you enable a carrier. The
 first iq_valid after reset is at edge F(0) + K_OUT, and it carries 0.
 
 The registers that drive an SRAM's inputs have no asynchronous reset. Their
