@@ -22,7 +22,7 @@ module mctx_ifft (
 
     import mctx_tables_pkg::*;
 
-    localparam logic [8:0] START_CYCLE = 9'd72;
+    localparam logic [8:0] START_CYCLE = 9'd74;
     localparam logic [5:0] LAST_TICK   = 6'd37;
     localparam logic [5:0] WRITE_TICK  = 6'd6;
     localparam logic [2:0] LAST_STAGE  = 3'd5;
@@ -93,68 +93,86 @@ module mctx_ifft (
         step_index <= load_step;
     end
 
-    // Sum the matching carriers in four groups
+    // Sum the matching carriers
+    // Each carrier adds a row with its sign bit inverted, or 0x8000 when it
+    // does not match, and one constant row takes back the 16 offsets of
+    // 0x8000. A carry-save tree takes three rows at a time from the list and
+    // appends sum and carry, and the carry-propagate add follows one edge
+    // later.
+    function automatic logic [41:0] matched_sum(input logic [511:0] data, input logic [15:0] match,
+                                                input int part);
+        logic [20:0] tree [47];
+        logic [15:0] value;
+        for (int carrier = 0; carrier < 16; carrier++) begin
+            value = data[32 * carrier + 16 * part +: 16];
+            tree[carrier] = match[carrier] ? 21'({~value[15], value[14:0]}) : 21'h8000;
+        end
+        tree[16] = 21'h180000;
+        for (int k = 0; k < 15; k++) begin
+            tree[17 + 2 * k] = tree[3 * k] ^ tree[3 * k + 1] ^ tree[3 * k + 2];
+            tree[18 + 2 * k] = ((tree[3 * k] & tree[3 * k + 1]) | (tree[3 * k] & tree[3 * k + 2])
+                               | (tree[3 * k + 1] & tree[3 * k + 2])) << 1;
+        end
+        return {tree[46], tree[45]};
+    endfunction
+
     logic               sum_clk;
     logic               sum_valid;
+    logic               total_valid;
+    logic               load_write;
     logic [5:0]         sum_step;
-    logic signed [17:0] group_i [4];
-    logic signed [17:0] group_q [4];
-    logic signed [17:0] next_group_i [4];
-    logic signed [17:0] next_group_q [4];
+    logic [5:0]         total_step;
+    logic [4:0]         write_word_index;
+    logic [20:0]        partial_i_sum;
+    logic [20:0]        partial_i_carry;
+    logic [20:0]        partial_q_sum;
+    logic [20:0]        partial_q_carry;
+    logic signed [20:0] total_i;
+    logic signed [20:0] total_q;
 
     mctx_clock_gate u_sum_gate (
         .clk     (clk),
-        .enable  (step_valid),
+        .enable  (step_valid | sum_valid),
         .scan_en (scan_en),
         .gclk    (sum_clk)
     );
 
-    always_comb begin
-        for (int group = 0; group < 4; group++) begin
-            next_group_i[group] = '0;
-            next_group_q[group] = '0;
-            for (int member = 0; member < 4; member++) begin
-                if (load_match[4 * group + member]) begin
-                    next_group_i[group] += 18'($signed(sample_rd_data[32 * (4 * group + member) +: 16]));
-                    next_group_q[group] += 18'($signed(sample_rd_data[32 * (4 * group + member) + 16 +: 16]));
-                end
-            end
-        end
-    end
-
     always_ff @(posedge sum_clk) begin
-        group_i  <= next_group_i;
-        group_q  <= next_group_q;
-        sum_step <= step_index;
+        {partial_i_carry, partial_i_sum} <= matched_sum(sample_rd_data, load_match, 0);
+        {partial_q_carry, partial_q_sum} <= matched_sum(sample_rd_data, load_match, 1);
+        sum_step   <= step_index;
+        total_i    <= partial_i_sum + partial_i_carry;
+        total_q    <= partial_q_sum + partial_q_carry;
+        total_step <= sum_step;
     end
 
+    // Write each word one edge after it is formed
+    // The load write of an odd step is requested at L(i) + 4, because
+    // L(i) + 3 can fall on slot cycle 0 and L(i) + 4 never does.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            sum_valid <= 1'b0;
+            sum_valid   <= 1'b0;
+            total_valid <= 1'b0;
+            load_write  <= 1'b0;
         end else begin
-            sum_valid <= step_valid;
+            sum_valid   <= step_valid;
+            total_valid <= sum_valid;
+            load_write  <= total_valid & total_step[0];
         end
+    end
+
+    always_ff @(posedge clk) begin
+        write_word_index <= total_step[5:1];
     end
 
     // Negate odd bins of odd frames and saturate
-    logic signed [20:0] total_i;
-    logic signed [20:0] total_q;
-    logic               negate;
-    logic [31:0]        bin_value;
-    logic               load_write;
+    logic        negate;
+    logic [31:0] bin_value;
+    logic        word_ready;
 
-    always_comb begin
-        total_i = '0;
-        total_q = '0;
-        for (int group = 0; group < 4; group++) begin
-            total_i += 21'(group_i[group]);
-            total_q += 21'(group_q[group]);
-        end
-    end
-
-    assign negate     = sum_step[1] & frame_odd;
+    assign negate     = total_step[1] & frame_odd;
     assign bin_value  = {saturate(negate ? -total_q : total_q), saturate(negate ? -total_i : total_i)};
-    assign load_write = sum_valid & sum_step[0];
+    assign word_ready = total_valid & total_step[0];
 
     // Keep bin j until bin j + 32 completes the word
     logic        first_clk;
@@ -162,7 +180,7 @@ module mctx_ifft (
 
     mctx_clock_gate u_first_gate (
         .clk     (clk),
-        .enable  (sum_valid & ~sum_step[0]),
+        .enable  (total_valid & ~total_step[0]),
         .scan_en (scan_en),
         .gclk    (first_clk)
     );
@@ -181,11 +199,13 @@ module mctx_ifft (
     logic       reading;
     logic       writing;
 
+    // The last load write is requested at frame cycle 74, so the first
+    // butterfly read follows at 75
     assign start = running & (frame_cycle == START_CYCLE);
 
     mctx_clock_gate u_engine_gate (
         .clk     (clk),
-        .enable  (~stall & (busy | start | clear_active | load_write)),
+        .enable  (~stall & (busy | start)),
         .scan_en (scan_en),
         .gclk    (engine_clk)
     );
@@ -273,7 +293,7 @@ module mctx_ifft (
         end else if (clear_write) begin
             buffer0_addr = clear_addr[5:0];
         end else if (load_write) begin
-            buffer0_addr = {frame_odd, sum_step[5:1]};
+            buffer0_addr = {frame_odd, write_word_index};
         end else begin
             buffer0_addr = {frame_odd, stage[0] ? write_word : read_word};
         end
@@ -318,6 +338,7 @@ module mctx_ifft (
     // edge lies between, so words requested at slot cycles 8 to 10 are held
     // one extra edge and taken from here at slot cycles 1 to 3.
     logic        skid_clk;
+    logic        use_skid;
     logic [63:0] read_data;
     logic [63:0] skid;
     logic [63:0] operand;
@@ -335,7 +356,15 @@ module mctx_ifft (
         skid <= read_data;
     end
 
-    assign operand = (slot_cycle >= 4'd1 && slot_cycle <= 4'd3) ? skid : read_data;
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            use_skid <= 1'b0;
+        end else begin
+            use_skid <= running & (slot_cycle <= 4'd2);
+        end
+    end
+
+    assign operand = use_skid ? skid : read_data;
 
     // Butterfly, step 1: sum, difference and twiddle
     logic [4:0]         issue_index;
@@ -345,15 +374,26 @@ module mctx_ifft (
     logic signed [15:0] a_q;
     logic signed [15:0] b_i;
     logic signed [15:0] b_q;
+    logic signed [16:0] sum_i;
+    logic signed [16:0] sum_q;
     logic signed [16:0] diff_i;
     logic signed [16:0] diff_q;
     logic [31:0]        half_1;
     logic [31:0]        half_2;
     logic [31:0]        half_3;
-    logic signed [15:0] w_re;
-    logic signed [15:0] w_im;
-    logic signed [16:0] sum_i;
-    logic signed [16:0] sum_q;
+    logic [23:0]        w_re_digits;
+    logic [23:0]        w_im_digits;
+
+    // Keep each twiddle as radix-4 Booth digits {negative, two, one}
+    function automatic logic [23:0] booth_digits(input logic [15:0] factor);
+        logic [2:0] window;
+        for (int k = 0; k < 8; k++) begin
+            window = {factor[2 * k + 1], factor[2 * k], (k == 0) ? 1'b0 : factor[2 * k - 1]};
+            booth_digits[3 * k]     = (window == 3'b001) | (window == 3'b010) | (window == 3'b101) | (window == 3'b110);
+            booth_digits[3 * k + 1] = (window == 3'b011) | (window == 3'b100);
+            booth_digits[3 * k + 2] = window[2] & ~(window[1] & window[0]);
+        end
+    endfunction
 
     always_comb begin
         issue_index     = 5'(tick - 6'd3);
@@ -369,49 +409,78 @@ module mctx_ifft (
     end
 
     always_ff @(posedge engine_clk) begin
-        diff_i <= 17'(a_i) - 17'(b_i);
-        diff_q <= 17'(a_q) - 17'(b_q);
-        half_1 <= {sum_q[16:1], sum_i[16:1]};
-        w_re   <= twiddle_re(twiddle_index);
-        w_im   <= twiddle_im(twiddle_index);
+        diff_i      <= 17'(a_i) - 17'(b_i);
+        diff_q      <= 17'(a_q) - 17'(b_q);
+        half_1      <= {sum_q[16:1], sum_i[16:1]};
+        w_re_digits <= booth_digits(twiddle_re(twiddle_index));
+        w_im_digits <= booth_digits(twiddle_im(twiddle_index));
     end
 
-    // Butterfly, step 2: partial products
-    logic signed [8:0]  w_re_low;
-    logic signed [8:0]  w_im_low;
-    logic signed [24:0] rr_low;
-    logic signed [24:0] rr_high;
-    logic signed [24:0] qq_low;
-    logic signed [24:0] qq_high;
-    logic signed [24:0] rq_low;
-    logic signed [24:0] rq_high;
-    logic signed [24:0] qr_low;
-    logic signed [24:0] qr_high;
+    // Butterfly, step 2: complex product in carry-save form
+    // Each part sums two products as 16 rows of digit times difference, with
+    // the sign bits inverted instead of extended, two rows with the +1 of the
+    // negative digits and one constant row for the sign offsets. The
+    // carry-save tree takes three rows at a time from the list and appends
+    // sum and carry. flip_1 negates every digit of the second product.
+    function automatic logic [67:0] product_pair(input logic signed [16:0] value_0,
+                                                 input logic [23:0] digits_0,
+                                                 input logic signed [16:0] value_1,
+                                                 input logic [23:0] digits_1,
+                                                 input logic flip_1);
+        logic [33:0]        tree [53];
+        logic [33:0]        offset;
+        logic [23:0]        digits;
+        logic               negative;
+        logic [17:0]        multiple;
+        logic [17:0]        row;
+        logic signed [16:0] value;
+        offset = '0;
+        for (int part = 0; part < 2; part++) begin
+            value  = (part == 0) ? value_0 : value_1;
+            digits = (part == 0) ? digits_0 : digits_1;
+            tree[16 + part] = '0;
+            for (int k = 0; k < 8; k++) begin
+                multiple = (digits[3 * k] ? 18'(value) : 18'd0) | (digits[3 * k + 1] ? 18'(value) << 1 : 18'd0);
+                if ((part == 1) && flip_1) begin
+                    negative = (digits[3 * k] | digits[3 * k + 1]) & ~digits[3 * k + 2];
+                end else begin
+                    negative = digits[3 * k + 2];
+                end
+                row                    = negative ? ~multiple : multiple;
+                tree[8 * part + k]     = 34'({~row[17], row[16:0]}) << (2 * k);
+                tree[16 + part][2 * k] = negative;
+                offset                 = offset - (34'd1 << (17 + 2 * k));
+            end
+        end
+        tree[18] = offset;
+        for (int k = 0; k < 17; k++) begin
+            tree[19 + 2 * k] = tree[3 * k] ^ tree[3 * k + 1] ^ tree[3 * k + 2];
+            tree[20 + 2 * k] = ((tree[3 * k] & tree[3 * k + 1]) | (tree[3 * k] & tree[3 * k + 2])
+                               | (tree[3 * k + 1] & tree[3 * k + 2])) << 1;
+        end
+        return {tree[52], tree[51]};
+    endfunction
 
-    assign w_re_low = {1'b0, w_re[7:0]};
-    assign w_im_low = {1'b0, w_im[7:0]};
+    logic [33:0] re_sum;
+    logic [33:0] re_carry;
+    logic [33:0] im_sum;
+    logic [33:0] im_carry;
 
     always_ff @(posedge engine_clk) begin
-        rr_low  <= 25'(diff_i) * 25'(w_re_low);
-        rr_high <= 25'(diff_i) * 25'($signed(w_re[15:8]));
-        qq_low  <= 25'(diff_q) * 25'(w_im_low);
-        qq_high <= 25'(diff_q) * 25'($signed(w_im[15:8]));
-        rq_low  <= 25'(diff_i) * 25'(w_im_low);
-        rq_high <= 25'(diff_i) * 25'($signed(w_im[15:8]));
-        qr_low  <= 25'(diff_q) * 25'(w_re_low);
-        qr_high <= 25'(diff_q) * 25'($signed(w_re[15:8]));
-        half_2  <= half_1;
+        {re_carry, re_sum} <= product_pair(diff_i, w_re_digits, diff_q, w_im_digits, 1'b1);
+        {im_carry, im_sum} <= product_pair(diff_i, w_im_digits, diff_q, w_re_digits, 1'b0);
+        half_2             <= half_1;
     end
 
-    // Butterfly, step 3: complex product with rounding
+    // Butterfly, step 3: add and round
     logic signed [33:0] product_re;
     logic signed [33:0] product_im;
     logic [31:0]        twiddled;
     logic [31:0]        hold;
 
     always_ff @(posedge engine_clk) begin
-        product_re <= (34'(rr_high) <<< 8) + 34'(rr_low) - (34'(qq_high) <<< 8) - 34'(qq_low) + 34'sd16384;
-        product_im <= (34'(rq_high) <<< 8) + 34'(rq_low) + (34'(qr_high) <<< 8) + 34'(qr_low) + 34'sd16384;
+        product_re <= re_sum + re_carry + 34'd16384;
+        product_im <= im_sum + im_carry + 34'd16384;
         half_3     <= half_2;
     end
 
@@ -420,6 +489,7 @@ module mctx_ifft (
     // Pack the result words
     // hold keeps the first butterfly's value for the second write of a pair.
     logic [63:0] engine_word;
+    logic        wdata_clk;
 
     always_comb begin
         if (!write_first) begin
@@ -433,9 +503,19 @@ module mctx_ifft (
 
     always_ff @(posedge engine_clk) begin
         hold <= last_stage ? half_3 : twiddled;
+    end
+
+    mctx_clock_gate u_wdata_gate (
+        .clk     (clk),
+        .enable  (clear_active | word_ready | writing),
+        .scan_en (scan_en),
+        .gclk    (wdata_clk)
+    );
+
+    always_ff @(posedge wdata_clk) begin
         if (clear_active) begin
             wdata <= '0;
-        end else if (load_write) begin
+        end else if (word_ready) begin
             wdata <= {bin_value, first_bin};
         end else begin
             wdata <= engine_word;
@@ -443,9 +523,10 @@ module mctx_ifft (
     end
 
     // Check the buffer schedule
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-        end else begin
+    // Check mid-cycle, so that the first edge after power-up, which can see
+    // any register state before the reset has taken hold, is left out.
+    always_ff @(negedge clk) begin
+        if (rst_n) begin
             assert (!pfb_rd_req || stall);
             assert (!(load_write && busy));
             assert (!(start && busy));

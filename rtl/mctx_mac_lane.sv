@@ -100,46 +100,57 @@ module mctx_mac_lane (
     assign wr_bank = mult_bank;
     assign wr_addr = mult_addr;
 
-    // Hold the point and the coefficient
+    // Hold the point and the coefficient as Booth digits
+    // Each radix-4 digit is kept as {negative, two, one}, so the multiplier
+    // rows start from register outputs.
+    function automatic logic [23:0] booth_digits(input logic [15:0] factor);
+        logic [2:0] window;
+        for (int k = 0; k < 8; k++) begin
+            window = {factor[2 * k + 1], factor[2 * k], (k == 0) ? 1'b0 : factor[2 * k - 1]};
+            booth_digits[3 * k]     = (window == 3'b001) | (window == 3'b010) | (window == 3'b101) | (window == 3'b110);
+            booth_digits[3 * k + 1] = (window == 3'b011) | (window == 3'b100);
+            booth_digits[3 * k + 2] = window[2] & ~(window[1] & window[0]);
+        end
+    endfunction
+
     logic signed [15:0] sample_i;
     logic signed [15:0] sample_q;
-    logic signed [15:0] coef_q;
+    logic [23:0]        coef_digits;
 
     always_ff @(posedge clk) begin
         if (x_load) begin
             sample_i <= x_word[15:0];
             sample_q <= x_word[31:16];
         end
-        coef_q <= coef;
+        coef_digits <= booth_digits(coef);
     end
 
     // Multiply to carry-save form
-    // Rows 0 to 7 are the radix-4 Booth digits of the coefficient, row 8 holds
-    // the +1 of every negative digit, and a carry-save tree adds them in pairs
-    // of three, appending each sum and carry to the list.
-    function automatic logic [63:0] multiply(input logic signed [15:0] value, input logic signed [15:0] factor);
-        logic [31:0] tree [23];
-        logic [2:0]  digit;
-        logic [31:0] row;
+    // Rows 0 to 7 hold the digits times the sample with the sign bits
+    // inverted instead of extended, row 8 the +1 of every negative digit and
+    // row 9 the constant that takes back the sign offsets. The carry-save tree
+    // takes three rows at a time from the list and appends sum and carry.
+    function automatic logic [63:0] multiply(input logic signed [15:0] value, input logic [23:0] digits);
+        logic [31:0] tree [26];
+        logic [31:0] offset;
+        logic [16:0] multiple;
+        logic [16:0] row;
+        offset  = '0;
         tree[8] = '0;
         for (int k = 0; k < 8; k++) begin
-            digit = {factor[2 * k + 1], factor[2 * k], (k == 0) ? 1'b0 : factor[2 * k - 1]};
-            case (digit)
-                3'b001, 3'b010: row = 32'(value);
-                3'b011:         row = 32'(value) << 1;
-                3'b100:         row = ~(32'(value) << 1);
-                3'b101, 3'b110: row = ~32'(value);
-                default:        row = '0;
-            endcase
-            tree[k] = row << (2 * k);
-            tree[8][2 * k] = digit[2] & ~(digit[1] & digit[0]);
+            multiple       = (digits[3 * k] ? 17'(value) : 17'd0) | (digits[3 * k + 1] ? 17'(value) << 1 : 17'd0);
+            row            = digits[3 * k + 2] ? ~multiple : multiple;
+            tree[k]        = 32'({~row[16], row[15:0]}) << (2 * k);
+            tree[8][2 * k] = digits[3 * k + 2];
+            offset         = offset - (32'd1 << (16 + 2 * k));
         end
-        for (int k = 0; k < 7; k++) begin
-            tree[9 + 2 * k]  = tree[3 * k] ^ tree[3 * k + 1] ^ tree[3 * k + 2];
-            tree[10 + 2 * k] = ((tree[3 * k] & tree[3 * k + 1]) | (tree[3 * k] & tree[3 * k + 2])
+        tree[9] = offset;
+        for (int k = 0; k < 8; k++) begin
+            tree[10 + 2 * k] = tree[3 * k] ^ tree[3 * k + 1] ^ tree[3 * k + 2];
+            tree[11 + 2 * k] = ((tree[3 * k] & tree[3 * k + 1]) | (tree[3 * k] & tree[3 * k + 2])
                                | (tree[3 * k + 1] & tree[3 * k + 2])) << 1;
         end
-        return {tree[22], tree[21]};
+        return {tree[25], tree[24]};
     endfunction
 
     logic [31:0]        part_i_sum;
@@ -152,8 +163,8 @@ module mctx_mac_lane (
     logic signed [16:0] prod_q;
 
     always_ff @(posedge clk) begin
-        {part_i_carry, part_i_sum} <= multiply(sample_i, coef_q);
-        {part_q_carry, part_q_sum} <= multiply(sample_q, coef_q);
+        {part_i_carry, part_i_sum} <= multiply(sample_i, coef_digits);
+        {part_q_carry, part_q_sum} <= multiply(sample_q, coef_digits);
     end
 
     assign full_i = part_i_sum + part_i_carry + 32'd16384;

@@ -1,8 +1,6 @@
 // GMSK modulator
 
-module mctx_modulator
-    import mctx_tables_pkg::*;
-(
+module mctx_modulator (
     input  logic        clk,
     input  logic        rst_n,
     input  logic        test_mode,
@@ -77,6 +75,7 @@ module mctx_modulator
     logic [5:0]         column;
     logic               burst_bit;
     logic               symbol_change;
+    logic [2:0]         gauss_row;
     logic signed [16:0] gauss_entry;
     logic [15:0]        gauss;
     logic               gauss_negate;
@@ -236,7 +235,8 @@ module mctx_modulator
     // table is built and the sign is applied in the phase sum. Only the low
     // 16 bits of the entry matter modulo a full turn.
     assign symbol_change = burst_bit ^ bprev;
-    assign gauss_entry   = gauss_phase({1'b0, d1 ^ symbol_change, d2 ^ symbol_change}, column);
+    assign gauss_row     = {1'b0, d1 ^ symbol_change, d2 ^ symbol_change};
+    assign gauss_entry   = mctx_tables_pkg::gauss_phase(gauss_row, column);
 
     always_ff @(posedge clk) begin
         if (pass_cycle == STATE_WRITE) begin
@@ -244,7 +244,8 @@ module mctx_modulator
             gauss_negate <= symbol_change;
 
             // Check the symmetry that the half table relies on
-            assert (gauss_phase({1'b1, d1, d2}, column) == -gauss_phase({1'b0, ~d1, ~d2}, column));
+            assert (mctx_tables_pkg::gauss_phase({1'b1, d1, d2}, column)
+                    == -mctx_tables_pkg::gauss_phase({1'b0, ~d1, ~d2}, column));
         end
     end
 
@@ -267,13 +268,13 @@ module mctx_modulator
 
     always_ff @(posedge clk) begin
         if (pass_cycle == COSINE_LOAD || pass_cycle == SINE_LOAD) begin
-            magnitude <= sine_quarter(table_index);
+            magnitude <= mctx_tables_pkg::sine_quarter(table_index);
             negate    <= table_quadrant[1];
         end
     end
 
     // Multiply by the gain, four bits a cycle
-    // Each nibble product is registered with its sign before it is added.
+    // Each nibble product is registered, and its sign is applied in the add.
     // The accumulator shifts right after every step. Starting it at 32768
     // gives the rounding of (x * gain + 32768) >> 16 exactly. The gain
     // rotates by a nibble a step and is back in place after the sine.

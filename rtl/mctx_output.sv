@@ -16,9 +16,9 @@ module mctx_output (
 );
 
     // Sample q of filter frame m leaves at edge F(m) + 11 q + K_OUT. The filter
-    // bank completes it at slot cycle 6 to 8 of slot q, the gain multiply takes
-    // the nine edges after that and the result waits in a register for the
-    // release edge, so K_OUT can lie between 21 and 28.
+    // bank completes it 6 to 8 edges after the start of slot q, the gain
+    // multiply runs from edge 9 to 17 and the result register holds it from
+    // edge 18 to 29, so K_OUT can be set from 19 to 29.
     localparam int K_OUT = 24;
     localparam logic [3:0] RELEASE_PHASE = 4'(K_OUT % 11);
     localparam logic [3:0] LOAD_PHASE    = 4'd9;
@@ -85,57 +85,73 @@ module mctx_output (
     end
 
     // Decode the multiply steps one edge ahead
-    logic step_on;
-    logic step_first;
-    logic step_shift;
-    logic step_last;
+    // pick selects 1, 2 or 3 times the sample, or 4, 8 or 12 times it in the
+    // last step, which adds the top digit without a shift.
+    logic [1:0] next_digit;
+    logic       next_last;
+    logic [5:0] pick;
+    logic       step_on;
+    logic       step_shift;
+
+    assign next_digit = (slot_cycle == LOAD_PHASE) ? out_gain[1:0] : gain_digits[3:2];
+    assign next_last  = next_cycle == LAST_PHASE;
+
+    always_ff @(posedge clk) begin
+        for (int multiple = 1; multiple <= 3; multiple++) begin
+            pick[multiple - 1] <= (next_digit == 2'(multiple)) & ~next_last;
+            pick[multiple + 2] <= (next_digit == 2'(multiple)) & next_last;
+        end
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             step_on    <= 1'b0;
-            step_first <= 1'b0;
             step_shift <= 1'b0;
-            step_last  <= 1'b0;
         end else begin
             step_on    <= running & ((next_cycle >= FIRST_PHASE) | (next_cycle <= LAST_PHASE));
-            step_first <= next_cycle == FIRST_PHASE;
             step_shift <= (next_cycle >= FIRST_PHASE) | (next_cycle <= LAST_PHASE - 4'd2);
-            step_last  <= next_cycle == LAST_PHASE;
         end
     end
 
     // Multiply by the gain two bits an edge, low bits first
-    // The first six steps shift out the twelve fraction bits, which leaves
-    // the rounded quotient (y * gain + 2048) >> 12 after the eighth.
+    // The accumulator starts from the rounding constant. The first six steps
+    // shift out the twelve fraction bits, which leaves the rounded quotient
+    // (y * gain + 2048) >> 12 after the eighth.
     logic signed [21:0] acc_i;
     logic signed [21:0] acc_q;
 
     function automatic logic signed [21:0] accumulate(input logic signed [21:0] acc,
                                                       input logic signed [15:0] value,
                                                       input logic signed [17:0] triple,
-                                                      input logic [1:0] bits,
-                                                      input logic first,
-                                                      input logic shift,
-                                                      input logic last);
+                                                      input logic [5:0] choice,
+                                                      input logic shift);
         logic signed [21:0] addend;
+        logic [11:0]        low;
+        logic [10:0]        high_plain;
+        logic [10:0]        high_carried;
         logic signed [21:0] total;
-        case (bits)
-            2'd1:    addend = 22'(value);
-            2'd2:    addend = 22'(value) <<< 1;
-            2'd3:    addend = 22'(triple);
-            default: addend = '0;
-        endcase
-        if (last) begin
-            addend = addend <<< 2;
-        end
-        total = (first ? 22'sd2048 : acc) + addend;
+        addend = (choice[0] ? 22'(value) : 22'sd0)
+                 | (choice[1] ? 22'(value) <<< 1 : 22'sd0)
+                 | (choice[2] ? 22'(triple) : 22'sd0)
+                 | (choice[3] ? 22'(value) <<< 2 : 22'sd0)
+                 | (choice[4] ? 22'(value) <<< 3 : 22'sd0)
+                 | (choice[5] ? 22'(triple) <<< 2 : 22'sd0);
+
+        // Add with carry select at bit 11 to halve the carry chain
+        low          = {1'b0, acc[10:0]} + {1'b0, addend[10:0]};
+        high_plain   = acc[21:11] + addend[21:11];
+        high_carried = acc[21:11] + addend[21:11] + 11'd1;
+        total        = {low[11] ? high_carried : high_plain, low[10:0]};
         return shift ? total >>> 2 : total;
     endfunction
 
     always_ff @(posedge clk) begin
         if (step_on) begin
-            acc_i <= accumulate(acc_i, held_i, triple_i, gain_digits[1:0], step_first, step_shift, step_last);
-            acc_q <= accumulate(acc_q, held_q, triple_q, gain_digits[1:0], step_first, step_shift, step_last);
+            acc_i <= accumulate(acc_i, held_i, triple_i, pick, step_shift);
+            acc_q <= accumulate(acc_q, held_q, triple_q, pick, step_shift);
+        end else if (slot_cycle == RESULT_PHASE) begin
+            acc_i <= 22'sd2048;
+            acc_q <= 22'sd2048;
         end
     end
 
@@ -177,8 +193,14 @@ module mctx_output (
                 iq_i     <= result_i;
                 iq_q     <= result_q;
             end
+        end
+    end
 
-            // Check that sum q arrives in slot q
+    // Check that sum q arrives in slot q
+    // Check mid-cycle, so that the first edge after power-up, which can see
+    // any register state before the reset has taken hold, is left out.
+    always_ff @(negedge clk) begin
+        if (rst_n) begin
             assert (!(sum_valid && sum_index != slot_index));
             assert (!(sum_valid && (slot_cycle < 4'd6 || slot_cycle > 4'd8)));
             assert (!running || frame_cycle == 9'(slot_index) * 9'd11 + 9'(slot_cycle));

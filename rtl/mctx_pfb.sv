@@ -52,7 +52,9 @@ module mctx_pfb (
 
     // Track the IFFT frame of the MACs
     // The MAC slots run three cycles behind the frame slots, so these switch
-    // at frame cycle 2, after the last MAC of slot 31 and before slot 0.
+    // at frame cycle 2, after the last MAC of slot 31 and before slot 0. The
+    // reset values belong to IFFT frame -2, so the first switch at F(0) + 2
+    // gives those of frame -1, whose points are the zeros of the clear pass.
     logic       live;
     logic       m_even;
     logic       a_phase;
@@ -78,42 +80,55 @@ module mctx_pfb (
         end
     end
 
-    // Sequence the MACs
-    logic       mac_late;
-    logic [4:0] mac_slot;
-    logic [3:0] mac_cycle;
-    logic [3:0] mac_position;
+    // Sequence the MACs one cycle ahead
+    logic       next_late;
+    logic [4:0] next_slot;
+    logic [3:0] next_cycle;
+    logic [3:0] next_position;
+    logic       next_valid;
+    logic       next_order_b;
     logic       mac_valid;
-    logic       order_b;
+    logic [4:0] mac_slot;
     logic [3:0] mac_tap;
 
     always_comb begin
-        mac_late = slot_cycle < 4'd3;
-        mac_slot = slot_index - {4'd0, mac_late};
-        if (mac_late) begin
-            mac_cycle = slot_cycle + 4'd8;
+        next_late = slot_cycle < 4'd2;
+        next_slot = slot_index - {4'd0, next_late};
+        if (next_late) begin
+            next_cycle = slot_cycle + 4'd9;
         end else begin
-            mac_cycle = slot_cycle - 4'd3;
+            next_cycle = slot_cycle - 4'd2;
         end
 
         // Idle cycle first in even slots, last in odd slots
-        if (mac_slot[0]) begin
-            mac_position = mac_cycle;
-            mac_valid    = live & (mac_cycle != 4'd10);
+        if (next_slot[0]) begin
+            next_position = next_cycle;
+            next_valid    = live & (next_cycle != 4'd10);
         end else begin
-            mac_position = mac_cycle - 4'd1;
-            mac_valid    = live & (mac_cycle != 4'd0);
+            next_position = next_cycle - 4'd1;
+            next_valid    = live & (next_cycle != 4'd0);
         end
 
         // Low point tap order 0,1,3,2,... or 1,0,2,3,...
-        order_b = a_phase ^ mac_slot[0];
-        mac_tap = {mac_position[3:1], mac_position[0] ^ mac_position[1] ^ order_b};
+        next_order_b = a_phase ^ next_slot[0];
     end
 
-    // Read coefficient words two MACs ahead
-    logic       coef_read;
-    logic [7:0] coef_addr;
-    logic [2:0] coef_pending;
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            mac_valid <= 1'b0;
+            mac_slot  <= '0;
+            mac_tap   <= '0;
+        end else begin
+            mac_valid <= next_valid;
+            mac_slot  <= next_slot;
+            mac_tap   <= {next_position[3:1], next_position[0] ^ next_position[1] ^ next_order_b};
+        end
+    end
+
+    // Read word 5 g + j at cycles 0, 2, ..., 18 of each pair of slots
+    logic        coef_read;
+    logic [7:0]  coef_addr;
+    logic [2:0]  coef_pending;
     logic [31:0] coef_word;
     logic [31:0] coef_rdata;
 
@@ -327,9 +342,10 @@ module mctx_pfb (
     assign {sum_q, sum_i} = north_sum_valid ? north_sum : south_sum;
 
     // Check the bank schedule
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-        end else begin
+    // Check mid-cycle, so that the first edge after power-up, which can see
+    // any register state before the reset has taken hold, is left out.
+    always_ff @(negedge clk) begin
+        if (rst_n) begin
             for (int bank = 0; bank < 4; bank++) begin
                 assert (!(bank_read[bank] && bank_write[bank]));
                 assert (!(clear_active && (bank_read[bank] || bank_write[bank])));

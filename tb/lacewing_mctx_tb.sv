@@ -42,6 +42,7 @@ module lacewing_mctx_tb;
     localparam real POWER_UP_NS       = 100.0;
 
     localparam int APB_TIMEOUT_CYCLES = 2000;
+    localparam int PROBE_MARGIN       = 64;
     localparam int PROGRESS_EDGES     = 20000;
     localparam int MESSAGE_LIMIT      = 20;
 
@@ -51,6 +52,7 @@ module lacewing_mctx_tb;
         CHECK_SAMPLE,
         CHECK_IDLE,
         CHECK_SPACING,
+        CHECK_HOLD,
         CHECK_READY_WORD,
         CHECK_READY_RESET,
         CHECK_PREADY_RESET,
@@ -62,7 +64,7 @@ module lacewing_mctx_tb;
     } check_group_t;
 
     typedef struct {
-        int          line;
+        int          entry;
         logic [7:0]  kind;
         int          epoch;
         int          at_edge;
@@ -73,7 +75,7 @@ module lacewing_mctx_tb;
 
     // Design ports
     logic        clk = 1'b0;
-    logic        rst_n = 1'b0;
+    logic        rst_n = 1'b1;
     logic        bst_valid = 1'b0;
     logic        bst_ready;
     logic [3:0]  bst_carrier = 4'd0;
@@ -83,7 +85,7 @@ module lacewing_mctx_tb;
     logic [15:0] iq_i;
     logic [15:0] iq_q;
     logic        pclk = 1'b0;
-    logic        presetn = 1'b0;
+    logic        presetn = 1'b1;
     logic        apb_psel = 1'b0;
     logic        apb_penable = 1'b0;
     logic        apb_pwrite = 1'b0;
@@ -127,6 +129,7 @@ module lacewing_mctx_tb;
     // Run settings
     string test_name = "workload";
     real   period_ns = 7.1;
+    bit    case_loaded = 1'b0;
 
     // Case files
     logic [127:0] stim_mem [STIM_DEPTH];
@@ -157,8 +160,11 @@ module lacewing_mctx_tb;
     int     edge_num = IN_RESET;
     longint total_edges = 0;
     real    last_rst_fall_ns = -1.0e9;
+    real    run_start_ns = 1.0e18;
     int     rst_hold_ns = 0;
     bit     power_up = 1'b1;
+    real    power_rst_fall_ns = 1.0e18;
+    real    power_presetn_fall_ns = 1.0e18;
     bit     core_judging = 1'b0;
 
     // Core-side stimulus progress
@@ -175,6 +181,9 @@ module lacewing_mctx_tb;
     int interval_min = 0;
     int interval_max = 0;
     int intervals = 0;
+    bit sample_held = 1'b0;
+    logic [15:0] held_i = 16'd0;
+    logic [15:0] held_q = 16'd0;
 
     // APB progress
     typedef enum int {APB_IDLE, APB_SETUP, APB_ACCESS} apb_state_t;
@@ -189,10 +198,11 @@ module lacewing_mctx_tb;
     bit          apb_is_probe = 1'b0;
     stim_event_t apb_current;
     real         apb_start_ns = 0.0;
-    bit          apb_start_core_up = 1'b0;
     bit          apb_start_running = 1'b0;
     bit          apb_saw_presetn = 1'b0;
     int          apb_wait = 0;
+    int          core_resets_in_transfer = 0;
+    int          apb_resets_in_transfer = 0;
     longint      pclk_edges = 0;
     bit          pready_seen = 1'b0;
     bit          pslverr_seen = 1'b0;
@@ -221,6 +231,7 @@ module lacewing_mctx_tb;
             CHECK_SAMPLE:       return "listed samples";
             CHECK_IDLE:         return "iq_valid low elsewhere";
             CHECK_SPACING:      return "11-cycle spacing";
+            CHECK_HOLD:         return "iq_i and iq_q held";
             CHECK_READY_WORD:   return "bst_ready low after a word";
             CHECK_READY_RESET:  return "bst_ready low to F(0)";
             CHECK_PREADY_RESET: return "PREADY low in APB reset";
@@ -244,15 +255,21 @@ module lacewing_mctx_tb;
     endfunction
 
     function automatic string event_name(stim_event_t item);
-        return $sformatf("stim.hex line %0d (%s)", item.line, position(item.epoch, item.at_edge));
+        return $sformatf("stim.hex entry %0d (%s)", item.entry, position(item.epoch, item.at_edge));
     endfunction
 
-    function automatic stim_event_t decode(int line);
+    function automatic string bus_state();
+        if (apb_state == APB_IDLE)
+            return "APB idle";
+        return "APB transfer in flight";
+    endfunction
+
+    function automatic stim_event_t decode(int index);
         stim_event_t  item;
         logic [127:0] word;
 
-        word = stim_mem[line];
-        item.line    = line + 1;
+        word = stim_mem[index];
+        item.entry   = index + 1;
         item.kind    = word[127:120];
         item.epoch   = int'(word[119:116]);
         item.at_edge = int'(word[115:88]);
@@ -270,7 +287,7 @@ module lacewing_mctx_tb;
         int          last_edge;
         logic [63:0] entry;
 
-        // Mark unread lines so that the files need no length
+        // Mark unread entries so that the files need no length
         folder = {"tests/cases/", test_name, "/"};
         for (int i = 0; i < STIM_DEPTH; i++)
             stim_mem[i] = '0;
@@ -288,7 +305,7 @@ module lacewing_mctx_tb;
                 break;
             stim_count++;
             if (position_before(item.epoch, item.at_edge, last_epoch, last_edge))
-                fail(CHECK_CASE, $sformatf("stim.hex line %0d is out of order", item.line));
+                fail(CHECK_CASE, $sformatf("stim.hex entry %0d is out of order", item.entry));
             last_epoch = item.epoch;
             last_edge = item.at_edge;
             case (item.kind)
@@ -301,8 +318,8 @@ module lacewing_mctx_tb;
                     end_epoch = item.epoch;
                     end_edge = item.at_edge;
                 end
-                default: fail(CHECK_CASE, $sformatf("stim.hex line %0d has unknown kind 0x%02x",
-                                                    item.line, item.kind));
+                default: fail(CHECK_CASE, $sformatf("stim.hex entry %0d has unknown kind 0x%02x",
+                                                    item.entry, item.kind));
             endcase
             if (item.kind == KIND_END)
                 break;
@@ -321,7 +338,7 @@ module lacewing_mctx_tb;
                 break;
             expect_count++;
             if (!position_before(last_epoch, last_edge, int'(entry[63:60]), int'(entry[59:32])))
-                fail(CHECK_CASE, $sformatf("expect.hex line %0d is out of order", i + 1));
+                fail(CHECK_CASE, $sformatf("expect.hex entry %0d is out of order", i + 1));
             last_epoch = int'(entry[63:60]);
             last_edge = int'(entry[59:32]);
         end
@@ -389,6 +406,19 @@ module lacewing_mctx_tb;
                                        position(epoch, edge_num), iq_valid));
         end
 
+        // Check that iq_i and iq_q hold between samples
+        if (iq_valid === 1'b1) begin
+            sample_held = 1'b1;
+            held_i = iq_i;
+            held_q = iq_q;
+        end else if (sample_held) begin
+            if (iq_i === held_i && iq_q === held_q)
+                pass(CHECK_HOLD);
+            else
+                fail(CHECK_HOLD, $sformatf("%s: iq_i 0x%04x iq_q 0x%04x moved from 0x%04x 0x%04x between samples",
+                                           position(epoch, edge_num), iq_i, iq_q, held_i, held_q));
+        end
+
         // Check the sample spacing
         if (edge_num < 0 || last_valid_edge == IN_RESET) begin
             if (edge_num >= 0 && iq_valid === 1'b1)
@@ -418,9 +448,13 @@ module lacewing_mctx_tb;
     task automatic step_core_reset(real edge_ns);
         stim_event_t item;
 
-        // Release the power-up reset of both domains
+        // Pull rst_n low again after the second edge, then release both resets
         if (power_up) begin
-            if (edge_ns >= POWER_UP_NS) begin
+            if (total_edges == 2) begin
+                rst_n = 1'b0;
+                power_rst_fall_ns = $realtime;
+            end else if (edge_ns >= power_rst_fall_ns + POWER_UP_NS
+                         && edge_ns >= power_presetn_fall_ns + POWER_UP_NS) begin
                 rst_n = 1'b1;
                 presetn = 1'b1;
                 power_up = 1'b0;
@@ -448,12 +482,16 @@ module lacewing_mctx_tb;
 
         rst_n = 1'b0;
         last_rst_fall_ns = $realtime;
+        run_start_ns = 1.0e18;
         rst_hold_ns = int'(item.data);
         core_reset_index++;
-        $display("[tb] core reset of %s for %0d ns", event_name(item), rst_hold_ns);
+        if (apb_state != APB_IDLE)
+            core_resets_in_transfer++;
+        $display("[tb] core reset of %s for %0d ns, %s", event_name(item), rst_hold_ns, bus_state());
         epoch++;
         edge_num = IN_RESET;
         last_valid_edge = IN_RESET;
+        sample_held = 1'b0;
     endtask
 
     // Edge number that the next rising edge will get
@@ -552,12 +590,14 @@ module lacewing_mctx_tb;
             @(posedge clk);
             edge_ns = $realtime;
             total_edges++;
-            if (!rst_n)
+            if (!rst_n || power_up)
                 edge_num = IN_RESET;
             else if (edge_num == IN_RESET)
                 edge_num = -2;
             else
                 edge_num++;
+            if (rst_n && edge_num == FIRST_FRAME)
+                run_start_ns = edge_ns;
             if (total_edges == 3)
                 core_judging = 1'b1;
 
@@ -607,7 +647,6 @@ module lacewing_mctx_tb;
         apb_current = item;
         apb_is_probe = probe;
         apb_start_ns = $realtime;
-        apb_start_core_up = rst_n;
         apb_start_running = rst_n && edge_num >= FIRST_FRAME;
         apb_saw_presetn = !presetn;
         apb_wait = 0;
@@ -626,12 +665,15 @@ module lacewing_mctx_tb;
 
         what = $sformatf("%s, ended at %s", transfer_name(), position(core_epoch, core_edge));
 
-        // Refuse transfers that met a core reset or ended before the core ran
+        // Refuse transfers that met a core reset or found the core stopped
         // A reset in the last three APB cycles may come after the slave has
-        // already seen the acknowledge, so either outcome is legal there.
-        must_fail = !apb_start_core_up
-                    || (last_rst_fall_ns > apb_start_ns && last_rst_fall_ns < edge_ns - 3.0 * PCLK_PERIOD)
-                    || core_edge < FIRST_FRAME + 4;
+        // seen the acknowledge, so either outcome is legal there. A success
+        // needs the core running two APB cycles before the end, for the
+        // acknowledge to cross.
+        if (last_rst_fall_ns >= apb_start_ns)
+            must_fail = last_rst_fall_ns < edge_ns - 3.0 * PCLK_PERIOD;
+        else
+            must_fail = run_start_ns > edge_ns - 2.0 * PCLK_PERIOD;
         if (must_fail) begin
             if (pslverr_seen)
                 pass(CHECK_ERROR_RESET);
@@ -672,22 +714,24 @@ module lacewing_mctx_tb;
 
     // Pick the probe for the first APB cycle after a reset
     // A write of zero gain while the core is down must end with PSLVERR and
-    // leave OUT_GAIN alone, which the expected samples then show.
+    // leave OUT_GAIN alone, which the expected samples then show. Within
+    // PROBE_MARGIN edges of F(0) the write could legally land, so an ID read
+    // is used there instead.
     function automatic stim_event_t probe_transfer(int core_epoch, int core_edge);
         stim_event_t probe;
 
-        probe.line = 0;
+        probe.entry = 0;
         probe.epoch = core_epoch;
         probe.at_edge = core_edge;
         probe.flags = 8'd0;
-        if (rst_n && core_edge >= FIRST_FRAME) begin
-            probe.kind = KIND_READ;
-            probe.addr = {4'd0, ADDR_ID};
-            probe.data = ID_VALUE;
-        end else begin
+        if (!rst_n || core_edge < FIRST_FRAME - PROBE_MARGIN) begin
             probe.kind = KIND_WRITE;
             probe.addr = {4'd0, ADDR_OUT_GAIN};
             probe.data = 32'd0;
+        end else begin
+            probe.kind = KIND_READ;
+            probe.addr = {4'd0, ADDR_ID};
+            probe.data = ID_VALUE;
         end
         return probe;
     endfunction
@@ -730,6 +774,12 @@ module lacewing_mctx_tb;
                 default: ;
             endcase
 
+            // Pull presetn low again after the second edge of power-up
+            if (power_up && pclk_edges == 2) begin
+                presetn = 1'b0;
+                power_presetn_fall_ns = $realtime;
+            end
+
             // Assert and release presetn
             if (apb_reset_active) begin
                 apb_reset_cycles--;
@@ -745,8 +795,10 @@ module lacewing_mctx_tb;
                 presetn = 1'b0;
                 apb_reset_active = 1'b1;
                 apb_reset_cycles = int'(apb_resets[apb_reset_index].data);
-                $display("[tb] APB reset of %s for %0d cycles", event_name(apb_resets[apb_reset_index]),
-                         apb_reset_cycles);
+                if (apb_state != APB_IDLE)
+                    apb_resets_in_transfer++;
+                $display("[tb] APB reset of %s for %0d cycles, %s", event_name(apb_resets[apb_reset_index]),
+                         apb_reset_cycles, bus_state());
                 apb_reset_index++;
             end
             if (!presetn && apb_state != APB_IDLE)
@@ -803,9 +855,10 @@ module lacewing_mctx_tb;
                      burst_events.size() - burst_index);
 
         // Print the checks by group
-        $display("[tb] %0d APB transfers and %0d probes, %0d burst words and %0d probe words, %0d strobes, %0d core resets, %0d APB resets",
-                 apb_done, apb_probes, burst_index, probe_words, strobe_index, core_reset_index,
-                 apb_reset_index);
+        $display("[tb] %0d APB transfers and %0d probes, %0d burst words and %0d probe words, %0d strobes",
+                 apb_done, apb_probes, burst_index, probe_words, strobe_index);
+        $display("[tb] %0d core resets (%0d with a transfer in flight), %0d APB resets (%0d with a transfer in flight)",
+                 core_reset_index, core_resets_in_transfer, apb_reset_index, apb_resets_in_transfer);
         for (int i = 0; i < int'(CHECK_GROUPS); i++) begin
             group = check_group_t'(i);
             if (group_passed[group] + group_failed[group] > 0)
@@ -837,6 +890,8 @@ module lacewing_mctx_tb;
     endtask
 
     initial begin
+        rst_n = 1'b0;
+        presetn = 1'b0;
         for (int i = 0; i < int'(CHECK_GROUPS); i++) begin
             group_passed[i] = 0;
             group_failed[i] = 0;
@@ -846,24 +901,47 @@ module lacewing_mctx_tb;
         $display("[tb] test %s, clk %0.3f ns, pclk %0.1f ns", test_name, period_ns, PCLK_PERIOD);
         load_case();
 
-        // Start both clocks and the APB master
-        fork
-            forever #(period_ns / 2.0) clk = ~clk;
-            begin
-                #(PCLK_PHASE);
-                forever begin
-                    pclk = 1'b1;
-                    #(PCLK_PERIOD / 2.0);
-                    pclk = 1'b0;
-                    #(PCLK_PERIOD / 2.0);
-                end
-            end
-            run_apb();
-        join_none
+        case_loaded = 1'b1;
 
         if (end_epoch >= 0)
             run_core();
         finish_run();
+    end
+
+    // Pulse both resets at power-up
+    // A flop behind a clock gate takes its asynchronous reset only from a
+    // falling edge, which a reset held low from time 0 never gives after a
+    // random start. Both resets fall at time 0 to clear the synchronizers,
+    // rise so that the synchronizers fill over two edges, and fall again
+    // right after the second edge, before any logic has run out of reset.
+    initial begin
+        #(0.5);
+        rst_n = 1'b1;
+        presetn = 1'b1;
+    end
+
+    // Core clock
+    initial begin
+        wait (case_loaded);
+        forever #(period_ns / 2.0) clk = ~clk;
+    end
+
+    // APB clock
+    initial begin
+        wait (case_loaded);
+        #(PCLK_PHASE);
+        forever begin
+            pclk = 1'b1;
+            #(PCLK_PERIOD / 2.0);
+            pclk = 1'b0;
+            #(PCLK_PERIOD / 2.0);
+        end
+    end
+
+    // APB master
+    initial begin
+        wait (case_loaded);
+        run_apb();
     end
 
 endmodule

@@ -90,7 +90,7 @@ module mctx_burst_in_tb;
         end
     endtask
 
-    // Stimulus for the next edge
+    // Drive the next edge
     int  strobe_index = 0;
     int  burst_index = 0;
     int  last_accept = -1;
@@ -146,7 +146,7 @@ module mctx_burst_in_tb;
                 strobe_index++;
             end
 
-            // Writes go to the expected word at the expected edge
+            // Check each write against the model
             if (data_due == edge_next) begin
                 check(dut.u_symbol_buffer.wdata == data_expect, "write data not presented after the request");
             end

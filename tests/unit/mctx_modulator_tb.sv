@@ -82,7 +82,7 @@ module mctx_modulator_tb;
         .sample_wr_data    (sample_wr_data)
     );
 
-    // The testbench fills the buffer before the first sweep
+    // Fill the buffer before the first sweep
     logic preload;
     logic [7:0] preload_addr;
 
@@ -115,7 +115,7 @@ module mctx_modulator_tb;
         end
     endtask
 
-    // Boundary sweep of a sample frame, 0 when none
+    // Find the boundary sweep of a sample frame
     function automatic logic [16:0] boundary_of(input int frame);
         for (int index = 0; index < 64; index++) begin
             if (boundaries[index] == 32'd0) begin
@@ -128,7 +128,7 @@ module mctx_modulator_tb;
         return '0;
     endfunction
 
-    // Frame timing for the next edge
+    // Drive frame timing for the next edge
     int          cycle;
     int          frame;
     logic [16:0] boundary;
@@ -158,7 +158,7 @@ module mctx_modulator_tb;
         end
     end
 
-    // APB sequencer
+    // Issue APB requests in order
     typedef struct {
         bit          write;
         logic [5:0]  addr;
@@ -201,7 +201,7 @@ module mctx_modulator_tb;
                 check(frame_cycle % 11 != 5, "symbol read on a burst write edge");
             end
 
-            // APB grant, read latency and data
+            // Check APB grant, read latency and data
             if (ctx_apb_rvalid) begin
                 check(read_due == edge_next, "rvalid at the wrong edge");
                 check(ctx_apb_rdata == read_expect, $sformatf("APB read data %h, expected %h", ctx_apb_rdata, read_expect));
@@ -221,7 +221,7 @@ module mctx_modulator_tb;
                 end
             end
 
-            // Zeros into every entry on the clear pass
+            // Expect zeros in every entry on the clear pass
             if (sample_wr_en && clear_active) begin
                 check(sample_wr_data == '0, "nonzero sample on the clear pass");
                 cleared_entries[{sample_wr_bank, sample_wr_carrier}] = 1'b1;
@@ -230,7 +230,7 @@ module mctx_modulator_tb;
                 check(cleared_entries == '1, $sformatf("clear pass wrote entries %h", cleared_entries));
             end
 
-            // Samples in pass order, bank k mod 2
+            // Check samples in pass order, bank k mod 2
             if (sample_wr_en && !clear_active) begin
                 sweep_frame      = 2 + sample_count / 16;
                 carrier_expected = sample_count % 16;
@@ -272,7 +272,7 @@ module mctx_modulator_tb;
         end
         $display("modulator test: %0d sample frames from %s", sample_frames, path);
 
-        // Configuration and spare words before the first sweep
+        // Load configuration and spare words before the first sweep
         for (int carrier = 0; carrier < 16; carrier++) begin
             for (int word = 1; word < 4; word++) begin
                 op.write = 1'b1;
@@ -297,7 +297,7 @@ module mctx_modulator_tb;
         repeat (3) @(negedge clk);
         rst_n = 1'b1;
 
-        // Reads and masked writes while the passes run
+        // Mix reads and masked writes into the passes
         wait (edge_next == F0 + SWEEP_CYCLE + 100);
         $display("configuration loaded, queue %0d", apb_queue.size());
         for (int index = 0; index < 200; index++) begin

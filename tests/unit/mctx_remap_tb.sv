@@ -52,7 +52,7 @@ module mctx_remap_tb;
         end
     endtask
 
-    // Inputs before the next edge
+    // Drive inputs for the next edge
     always @(negedge clk) begin
         if (checking) begin
             strobe_take    = stimulus[edge_next][40];
@@ -66,7 +66,7 @@ module mctx_remap_tb;
         end
     end
 
-    // Matches before every edge
+    // Check the match before every edge
     always @(posedge clk) begin
         if (checking) begin
             check(load_match == expected[edge_next],

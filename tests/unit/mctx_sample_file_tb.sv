@@ -62,7 +62,7 @@ module mctx_sample_file_tb;
         end
     endtask
 
-    // Random writes, each followed by a read of both banks
+    // Write at random, then read both banks
     task automatic traffic(input int cycles);
         for (int index = 0; index < cycles; index++) begin
             @(negedge clk);
@@ -81,7 +81,7 @@ module mctx_sample_file_tb;
         end
     endtask
 
-    // Zeros into every entry, as the modulator writes them on the clear pass
+    // Write zeros into every entry, as the modulator does on the clear pass
     task automatic clear_pass();
         for (int index = 0; index < 32; index++) begin
             @(negedge clk);
