@@ -199,7 +199,6 @@ module lacewing_mctx_tb;
     stim_event_t apb_current;
     real         apb_start_ns = 0.0;
     bit          apb_start_running = 1'b0;
-    bit          apb_saw_presetn = 1'b0;
     int          apb_wait = 0;
     int          core_resets_in_transfer = 0;
     int          apb_resets_in_transfer = 0;
@@ -648,7 +647,6 @@ module lacewing_mctx_tb;
         apb_is_probe = probe;
         apb_start_ns = $realtime;
         apb_start_running = rst_n && edge_num >= FIRST_FRAME;
-        apb_saw_presetn = !presetn;
         apb_wait = 0;
         apb_psel = 1'b1;
         apb_penable = 1'b0;
@@ -683,8 +681,7 @@ module lacewing_mctx_tb;
 
         if (apb_is_probe) begin
             apb_probes++;
-            if (!must_fail && apb_start_running && !apb_saw_presetn
-                && last_rst_fall_ns < apb_start_ns) begin
+            if (!must_fail && apb_start_running && last_rst_fall_ns < apb_start_ns) begin
                 if (!pslverr_seen && prdata_seen == ID_VALUE)
                     pass(CHECK_PROBE);
                 else
@@ -797,16 +794,18 @@ module lacewing_mctx_tb;
                 apb_reset_cycles = int'(apb_resets[apb_reset_index].data);
                 if (apb_state != APB_IDLE)
                     apb_resets_in_transfer++;
+                else
+                    apb_probe_due = 1'b1;
                 $display("[tb] APB reset of %s for %0d cycles, %s", event_name(apb_resets[apb_reset_index]),
                          apb_reset_cycles, bus_state());
                 apb_reset_index++;
             end
-            if (!presetn && apb_state != APB_IDLE)
-                apb_saw_presetn = 1'b1;
 
             // Start a probe or the next transfer
             // A transfer in flight across a reset stays on the bus and is
             // the access of the first cycle after it, so no probe is added.
+            // An idle bus gets its probe as presetn falls, so that the slave
+            // sees a pending transfer all through its reset.
             if (apb_state == APB_IDLE && !power_up) begin
                 if (apb_probe_due) begin
                     start_transfer(probe_transfer(core_epoch, core_edge), 1'b1);
