@@ -27,7 +27,7 @@ presetn            in   1      async      APB reset, active low, at least 3 pclk
 apb_psel           in   1      apb_clk    APB select
 apb_penable        in   1      apb_clk    APB enable
 apb_pwrite         in   1      apb_clk    APB direction, 1 for write
-apb_paddr          in   12     apb_clk    APB byte address, word aligned
+apb_paddr          in   12     apb_clk    APB byte address
 apb_pwdata         in   32     apb_clk    APB write data
 apb_prdata         out  32     apb_clk    APB read data
 apb_pready         out  1      apb_clk    APB ready
@@ -45,8 +45,10 @@ Registers
 ---------
 
 Every register is 32 bits wide and word aligned. Unused bits read 0 and
-ignore writes. An address that is not listed completes with PSLVERR and no
-effect.
+ignore writes. An address whose bits 1:0 are not 0 completes with PSLVERR and
+no effect. An address that is not listed completes with PSLVERR and no
+effect. apb_prdata is 0 in every pclk cycle except the one in which a read
+completes without PSLVERR.
 
 ==============  ======  ===========  ==========================================
 address         access  reset        register
@@ -145,20 +147,25 @@ bits past 159                     read as 0
 Resets
 ------
 
-=================  ===================================================================
-event              outcome
-=================  ===================================================================
-rst_n alone        bst_ready and iq_valid low; carrier enables 0, bank 0 in force;
-                   the clear pass zeroes delay lines, IFFT buffers, sample file and
-                   carrier state; burst bits, configuration, map and coefficients kept;
-                   every APB transfer completes with PSLVERR and no effect until the
-                   core is running; first iq_valid at F(0) + K_OUT
-transfer in flight completes with PSLVERR; a memory write may already have
-when rst_n falls   taken effect
-presetn alone      the datapath runs on; APB registers on the core side are kept; the
-                   APB side starts no new request until the acknowledge is low
-both               as both above
-=================  ===================================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - event
+     - outcome
+   * - rst_n alone
+     - bst_ready and iq_valid are low. Carrier enables are 0 and bank 0 is in
+       force. The clear pass zeroes the delay lines, IFFT buffers, sample file
+       and carrier state. Burst bits, configuration, map and coefficients are
+       kept. Every APB transfer completes with PSLVERR and no effect until the
+       core is running. The first iq_valid is at F(0) + K_OUT.
+   * - transfer in flight when rst_n falls
+     - It completes with PSLVERR. A memory write may already have taken effect.
+   * - presetn alone
+     - The datapath runs on. The core-side registers are kept. The APB side
+       starts no new request until the acknowledge is low.
+   * - both
+     - As both above.
 
 rst_n must be low for at least 80 ns and presetn for at least 3 pclk cycles.
 No port accepts a transfer while the logic behind it is in reset: bst_ready

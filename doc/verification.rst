@@ -108,13 +108,17 @@ Stimulus events
    * - 0x04
      - The word is offered from the event edge, or from the edge after the
        previous word was accepted if that is later, and is held until an edge
-       sees ``bst_valid`` and ``bst_ready`` both high.
+       sees ``bst_valid`` and ``bst_ready`` both high. Bits 31:0 of the line
+       give the edge at which the model accepts it: bit 31 is set when the
+       model accepts it within the run, and bits 27:0 then hold the edge.
    * - 0x05
      - ``rst_n`` falls after the event edge, stays low for d ns and rises after
        the next ``clk`` rising edge.
    * - 0x06
      - ``presetn`` falls after the first ``pclk`` rising edge that follows the
-       event edge and rises d ``pclk`` cycles later.
+       event edge and rises d ``pclk`` cycles later. With flag bit 0 set, it
+       falls instead after the first such edge that raises ``apb_pready`` for
+       the transfer on the bus, so the master never sees that response.
    * - 0xFF
      - The run ends after the outputs of the event edge have been compared.
 
@@ -124,7 +128,10 @@ and PENABLE high and completes after the APB reset, as a master in another
 reset domain would hold it. A burst word that waits when ``rst_n`` falls stays
 offered through the reset. The model refuses a case in which a transfer is open
 at an APB reset or a word waits at a core reset, so neither choice changes the
-expected data.
+expected data. The one exception is a read under an APB reset with flag bit 0.
+The slave has finished that read once, and it starts the read again after the
+release because PSEL is still high, so the model accepts it only for a read,
+which has no side effect.
 
 Probes after a reset
 ~~~~~~~~~~~~~~~~~~~~
@@ -172,6 +179,11 @@ Checks
      - While ``rst_n`` is low and at every edge up to and including edge 264 of
        an epoch, ``bst_ready`` is 0, so no word is accepted. The probe word is
        never accepted.
+   * - burst words accepted on time
+     - Every word is accepted at exactly the epoch and edge that the model
+       gives, and a word that the model accepts within the run must have been
+       accepted by its end. A word that waits in the holding register keeps
+       ``bst_ready`` low, so this also checks when ``bst_ready`` rises again.
    * - PREADY low in APB reset
      - In every ``pclk`` cycle while ``presetn`` is low, ``apb_pready`` is 0,
        also with a probe transfer pending.
@@ -184,12 +196,15 @@ Checks
    * - APB outcomes
      - PSLVERR equals flag bit 0 of the event. For a read with flag bit 1, PRDATA
        equals d.
+   * - PRDATA 0 outside reads
+     - In every ``pclk`` cycle from the third edge on, ``apb_prdata`` is 0
+       unless PREADY is high and PSLVERR low in the access phase of a read.
    * - probes after a reset
      - The ID read of a probe while the core runs returns 0x4d435458 without
        PSLVERR.
    * - end of run
-     - Every listed sample has come, every transfer has ended and every strobe
-       has been driven. A transfer that sees no PREADY within 2,000 ``pclk``
+     - Every listed sample has come, every transfer has ended, every strobe
+       has been driven and every APB reset has been applied. A transfer that sees no PREADY within 2,000 ``pclk``
        cycles fails. A watchdog stops a run that outlasts the epochs of its case
        by more than 2,000 core edges for each core reset and 4,000 at the end.
    * - case files
@@ -248,7 +263,7 @@ directly.
      - 1
      - 0
      - 3,341
-     - 75,715
+     - 89,612
    * - hops
      - 374
      - 880
@@ -256,7 +271,7 @@ directly.
      - 1
      - 0
      - 3,331
-     - 75,691
+     - 89,789
    * - apb
      - 398
      - 60
@@ -264,31 +279,31 @@ directly.
      - 1
      - 0
      - 2,708
-     - 61,327
+     - 72,035
    * - bursts
      - 178
-     - 73
+     - 70
      - 4
      - 1
      - 0
      - 3,436
-     - 76,998
+     - 90,693
    * - reset_core
-     - 208
-     - 203
-     - 10
+     - 228
+     - 223
+     - 11
      - 4
      - 0
-     - 3,443
-     - 79,046
+     - 3,635
+     - 98,241
    * - reset_apb
-     - 193
-     - 120
-     - 6
+     - 195
+     - 140
+     - 7
      - 1
-     - 3
-     - 2,458
-     - 55,565
+     - 4
+     - 2,746
+     - 72,988
    * - reset_both
      - 188
      - 142
@@ -296,7 +311,7 @@ directly.
      - 3
      - 2
      - 2,603
-     - 59,905
+     - 70,629
 
 The workload run gives ``sample_interval_max_cycles`` 11,
 ``sample_interval_min_cycles`` 11 and ``active_carriers`` 16. The seven runs
@@ -328,18 +343,104 @@ files and edited copies of the RTL.
    * - bst_ready low to F(0)
      - ``bst_ready`` high in reset, high at the reset release (probe word
        accepted), high before F(0) in the RTL
+   * - burst words accepted on time
+     - One acceptance edge in a copy of the bursts case moved by one edge
    * - PREADY low in APB reset
-     - PREADY forced high while ``presetn`` is low
+     - PREADY forced high while ``presetn`` is low, and the second stage of the
+       APB reset synchronizer without its reset (a sign-off mutant, seen in
+       reset_apb at the APB reset with flag bit 0)
    * - PSLVERR in core reset
      - Register access without PSLVERR in reset, and before F(0) in the RTL
    * - APB outcomes, probes
      - A wrong ID value
+   * - PRDATA 0 outside reads
+     - Bit 17 set in the idle value of ``apb_prdata`` (a sign-off mutant)
    * - end of run
      - No PREADY at all, a strobe and a sample placed after the core reset of
        their epoch, a sample past the end, an end event that never comes
-       (watchdog)
+       (watchdog), an APB reset with flag bit 0 moved to the end event
    * - case files
      - Missing files, unordered samples, an unknown kind, no end event
+
+Cases from the design review
+----------------------------
+
+The rows C2 to C5 of the design review each have a directed case. Row C1 is
+covered by the structure of the SRAM wrappers and is not a testbench case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 60 16
+
+   * - Row
+     - Run
+     - Case
+     - Result
+   * - C2
+     - apb
+     - After a strobe, a write to bank 1 of carrier 5 (the bank of the next
+       timeslot) and to bank 0 (the bank of the old timeslot) while the window
+       is closed, and writes to the bank in force after the window has opened.
+       Each ends with PSLVERR, and the later reads of every CFG word return the
+       old values.
+     - pass
+   * - C3
+     - bursts
+     - Carrier 3 sends six words into one window. The sixth waits, the word
+       offered right after the next strobe is accepted only at the edge after
+       the sixth has been written, and the sixth is word 0 of the last
+       timeslot, which the output shows.
+     - pass
+   * - C4
+     - reset_core
+     - The first core reset follows three taken strobes. Bank 1 of every
+       carrier is then written without PSLVERR, a strobe with no carrier
+       enabled is taken, bank 0 is written, and the carriers are enabled. The
+       output matches the model up to the next core reset.
+     - pass
+   * - C5
+     - hops
+     - Carriers 2, 3 and 4 share bin 40, and all 16 carriers share bins 9 and
+       32. A model check counts the I and Q sums of these loads that saturate,
+       and those for which saturating after each addition would give another
+       value. With three carriers, 19 sums saturate and 9 depend on the order
+       over 20 loads. With sixteen, the counts are 22 and 22 over 12 loads.
+     - pass
+
+Mutants
+-------
+
+The sign-off mutant check was run with ``-j 6``. With the default draw, 27 of
+30 mutants over all modules and 20 of 20 in control logic are caught or
+proved equivalent. The three survivors change nothing at the ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Survivor
+     - Why no port shows it
+   * - ``u_regs.u_req_sync.q`` without reset
+     - The flop differs from its reset value only up to the first ``clk``
+       edge after ``rst_n`` falls. Every flop that reads it is held in reset
+       then, except the copy of the request payload, which the next request
+       overwrites before it is used. ``rst_n`` is low for at least 80 ns, so
+       the difference is gone before the release.
+   * - Bit 3 of the carrier number stuck at 1 in the compare of sample file
+       entry 14
+     - Carrier 6 then also writes entry 14 (bank 0, carrier 14). Carrier 14
+       writes that entry 176 cycles later in the same sweep, and the IFFT load
+       reads bank 0 only after the sweep has ended.
+   * - ``bank_req`` of the filter bank banks always 1
+     - Idle cycles become reads. The lane uses the read register only in the
+       cycle after its own read, and a read does not change the memory.
+
+A second draw (``--seed 2``) catches 24 of 30 over all modules (one proved
+equivalent) and 14 of 20 in control logic, so it fails the bar for all
+modules. Its survivors were not given new tests. Among them are an unaligned
+address decoded as aligned, the APB-side abort with its request input
+inverted, partial-sum saturation in the filter bank, which no run reaches,
+and the top gain digit 2 in the output multiply.
 
 What is not checked
 -------------------
@@ -351,17 +452,15 @@ What is not checked
 * The phase between ``pclk`` and ``clk`` follows from one fixed offset. Cases
   are written so that their outcomes do not depend on it, and no other offset is
   run.
-* PRDATA is compared only where the case marks a read (flag bit 1) and for ID
-  probes. Its value on a PSLVERR response or outside a transfer is not
-  specified and is not checked. PREADY outside an access phase is not checked.
+* The value of PRDATA in a completing read is compared only where the case
+  marks the read (flag bit 1) and for ID probes. PREADY outside an access phase
+  is not checked.
 * ``iq_i`` and ``iq_q`` are not checked before the first sample of an epoch.
-* The time at which ``bst_ready`` rises again after a word is not checked
-  directly. It shows only through the expected samples.
-* A burst word that still waits at the end of a run is reported and does not
-  fail the run.
-* Because the model refuses a case whose transfer is open at an APB reset, only
+* ``bst_ready`` is compared with the model only through the acceptance edges.
+  A cycle in which it is high while ``bst_valid`` is low is not judged.
+* Apart from the read under the APB reset with flag bit 0 in reset_apb, only
   probe transfers are on the bus while ``presetn`` is low. In the current cases
-  one core reset (in reset_core) falls while a transfer is in flight. The run
+  two core resets (in reset_core) fall while a transfer is in flight. The run
   log gives these counts for every run.
 * Gate-level runs, coverage and mutants are checks of the sign-off tool
   (``gatesim``, ``coverage`` and ``mutants``) and are not part of the results

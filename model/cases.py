@@ -5,9 +5,9 @@ from pathlib import Path
 import numpy as np
 
 import tables
-from mctx_model import (APB_BOUND, APB_READ, APB_RESET, APB_WRITE, BURST, CORE_RESET, END, F0,
-                        FRAME, K_OUT, SLOT, STROBE, Block, CaseError, Event, Strobe, cfg_address,
-                        coef_address, frame_start)
+from mctx_model import (APB_BOUND, APB_READ, APB_RESET, APB_WRITE, AT_RESPONSE, BURST, CORE_RESET,
+                        END, F0, FRAME, K_OUT, RESPONSE_RELEASE, SLOT, STROBE, Block, CaseError,
+                        Event, Strobe, cfg_address, coef_address, frame_start)
 
 ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
@@ -41,8 +41,8 @@ class Run:
 
     # Stimulus events
 
-    def add(self, kind, edge, a=0, d=0, note=""):
-        event = Event(kind, self.epoch, edge, a, d, note=note)
+    def add(self, kind, edge, a=0, d=0, note="", flags=0):
+        event = Event(kind, self.epoch, edge, a, d, note=note, flags=flags)
         self.events.append(event)
         return event
 
@@ -81,8 +81,9 @@ class Run:
         self.epoch += 1
         self.apb_next = 0
 
-    def apb_reset(self, edge):
-        self.add(APB_RESET, edge, d=3, note="presetn for 3 pclk cycles")
+    def apb_reset(self, edge, at_response=False):
+        flags = AT_RESPONSE if at_response else 0
+        self.add(APB_RESET, edge, d=3, note="presetn for 3 pclk cycles", flags=flags)
 
     def end(self, edge):
         self.add(END, quiet_edge(edge))
@@ -132,8 +133,13 @@ class Run:
         outputs = block.run(self.events)
         lines = [HEADER]
         for event in sorted(self.events, key=lambda item: (item.epoch, item.edge)):
-            flags = 0
+            flags = event.flags
             data = event.d
+            extra = 0
+
+            # Give every burst word the edge at which the model takes it
+            if event.kind == BURST and hasattr(event, "accepted"):
+                extra = (1 << 31) | event.accepted
             if event.kind in (APB_WRITE, APB_READ):
                 flags = event.pslverr
                 if event.kind == APB_READ:
@@ -144,7 +150,7 @@ class Run:
                         data = event.prdata
                         flags |= 2
             word = ((event.kind << 120) | (event.epoch << 116) | (event.edge << 88)
-                    | ((event.a & 0xFFFF) << 72) | ((data & 0xFFFFFFFF) << 40) | (flags << 32))
+                    | ((event.a & 0xFFFF) << 72) | ((data & 0xFFFFFFFF) << 40) | (flags << 32) | extra)
             lines.append(f"{word:032x}")
         expect = [HEADER]
         for epoch, edge, i, q in outputs:
@@ -356,7 +362,10 @@ def bursts():
     carriers = [0, 3, 6, 9]
     configs = {bank: run.random_config(carriers, run.distinct_bins(4), (20000, 50000)) for bank in (0, 1)}
     prologue(run, carriers, configs, run.random_words(carriers), run.random_words(carriers))
-    strobe = start_traffic(run, 0x0249, 0x4000, 100)
+
+    # A gain whose lowest digit is 3 makes the output multiply use three
+    # times the sample in its first step
+    strobe = start_traffic(run, 0x0249, 0x36E7, 100)
 
     # Interleave a full and a short burst, then a long burst with its sixth
     # word last, and leave carrier 6 out. The sixth word holds the register
@@ -371,11 +380,19 @@ def bursts():
     # A word offered right after the strobe waits behind the sixth word
     early = run.random_words([6], 5)
     run.bursts(strobe.seen + 2, [(6, early[6][0])])
+
+    # Send carrier 0 a single word, so that its count stands at 1 when the
+    # next strobe is taken
     words = run.random_words(carriers)
     order = [(3, value) for value in words[3][:4]] + [(6, value) for value in early[6][1:]]
-    order += run.interleave({0: words[0], 9: words[9]})
+    order += run.interleave({0: words[0][:1], 9: words[9]})
     ready = run.bursts(strobe.window_open + 8, order)
     strobe = next_strobe(run, strobe, ready, 10, 1500)
+
+    # Offer carrier 0 a word right after the strobe
+    # It must wait for the window. Written at once, it would land in word 1
+    # of the half that the next timeslot reads.
+    run.bursts(strobe.seen + 2, [(0, int(run.rng.integers(0, 1 << 32, dtype=np.uint64)))])
 
     # A long timeslot reads word 1 of every carrier
     run.end(strobe.seen + 23000)
@@ -418,6 +435,19 @@ def reset_core():
         run.apb_read(cfg_address(carriers[1], 1, 1), note="kept")
         run.apb_read(coef_address(10 + round_number), note="kept")
 
+        # Rewrite both banks after the first reset, which follows three taken strobes
+        # Bank 1 is writable only if the reset has made bank 0 the bank in force.
+        if round_number == 0:
+            fresh = {bank: run.random_config(carriers, run.distinct_bins(4), (20000, 50000)) for bank in (0, 1)}
+            for carrier in carriers:
+                run.write_config(carrier, 1, fresh[1][carrier])
+                run.apb_read(cfg_address(carrier, 1, 1))
+            swap = run.strobe(edge_at_phase(run.apb_next + 24, 180))
+            ready = run.bursts(swap.window_open + 8, run.interleave(run.random_words(carriers)))
+            for carrier in carriers:
+                run.write_config(carrier, 0, fresh[0][carrier], edge=swap.window_open + 4)
+            run.apb_next = max(run.apb_next, ready + 24)
+
         # Carriers stay off until enabled again
         strobe = start_traffic(run, mask, 0x4000, phase)
         strobe = traffic(run, strobe, carriers, 1, [phase + 50])
@@ -451,6 +481,17 @@ def reset_apb():
         run.apb_read(cfg_address(carrier, spare, 0))
         strobe = next_strobe(run, strobe, ready, 60 + 90 * round_number, 3000)
         bank_in_force = spare
+
+    # APB reset in the cycle that carries the response of a read
+    # The master has not seen PREADY, so the read stays on the bus and runs
+    # again after the release.
+    ready = run.bursts(strobe.window_open + 8, run.interleave(run.random_words(carriers)))
+    reset = run.apb_next + 2 * APB_BOUND
+    run.apb_read(0x000, reset, note="ID, cut by the APB reset")
+    run.apb_reset(reset, at_response=True)
+    run.apb_next = reset + RESPONSE_RELEASE
+    run.apb_read(0x008, note="kept")
+    strobe = next_strobe(run, strobe, ready, 250, 3000)
     strobe = traffic(run, strobe, carriers, 1, [250])
     run.end(strobe.seen + 2500)
     return run

@@ -280,6 +280,67 @@ def carriers_in_bins_without_negation():
     return carriers_in_bins(False)
 
 
+# Several carriers on one bin
+
+def collision_sums(builder):
+    """Count bin loads of a run by the number of carriers that share the bin."""
+    import mctx_model
+
+    counts = {}
+
+    class Counting(Remapper):
+        def load_sample(self, frame, step, samples):
+            result = super().load_sample(frame, step, samples)
+            bin_number = mctx_model.load_bin(step)
+            sign = -1 if (bin_number % 2 == 1 and frame % 2 == 1) else 1
+            members = [carrier for carrier in range(mctx_model.CARRIERS)
+                       if (self.enables >> carrier) & 1 and self.context.config[carrier][self.bank][2] == bin_number]
+            if len(members) < 2:
+                return result
+            entry = counts.setdefault(len(members), {"loads": 0, "saturated": 0, "order": 0})
+            entry["loads"] += 1
+            for part in (0, 1):
+                values = [sign * samples[carrier][part] for carrier in members]
+                exact = sum(values)
+                if mctx_model.sat16(exact) != exact:
+                    entry["saturated"] += 1
+
+                # Saturating after each addition, in either order
+                for order in (values, values[::-1]):
+                    running = 0
+                    for value in order:
+                        running = mctx_model.sat16(running + value)
+                    if running != mctx_model.sat16(exact):
+                        entry["order"] += 1
+                        break
+            return result
+
+    original = mctx_model.Remapper
+    mctx_model.Remapper = Counting
+    try:
+        builder().generate()
+    finally:
+        mctx_model.Remapper = original
+
+    for carriers in (3, 16):
+        entry = counts.get(carriers, {"loads": 0, "saturated": 0, "order": 0})
+        expect(entry["saturated"] and entry["order"],
+               f"{carriers} carriers on one bin: {entry['loads']} loads, {entry['saturated']} saturated parts, "
+               f"{entry['order']} where saturating after each addition differs")
+    return "; ".join(f"{carriers} carriers: {entry['loads']} loads, {entry['saturated']} saturated parts, "
+                     f"{entry['order']} order-sensitive" for carriers, entry in sorted(counts.items()))
+
+
+def collision_sums_hops():
+    import cases
+    return collision_sums(cases.hops)
+
+
+def collision_sums_workload():
+    import cases
+    return collision_sums(cases.workload)
+
+
 # Tables and prototype
 
 def package_current(path=ROOT / "rtl" / "mctx_tables_pkg.sv"):
@@ -342,4 +403,6 @@ CHECKS = [
     ("GMSK phase with d1 and d2 swapped", gmsk_phase_swapped_rows, False),
     ("one carrier through the block lands in its bin", carriers_in_bins_model, True),
     ("one carrier through the block, odd-bin negation off", carriers_in_bins_without_negation, False),
+    ("carriers on one bin in the hops run", collision_sums_hops, True),
+    ("carriers on one bin in the workload run", collision_sums_workload, False),
 ]

@@ -157,6 +157,14 @@ def guard_transfer_at_apb_reset():
     return accepted(run)
 
 
+def guard_write_cut_at_response():
+    run = cases.Run("guard", 0)
+    run.apb_write(0x00C, 0x1000, 400)
+    run.apb_reset(400, at_response=True)
+    run.end(1200)
+    return accepted(run)
+
+
 def quiet(edge):
     return cases.quiet_edge(edge)
 
@@ -170,4 +178,5 @@ CHECKS = [
     ("case guard, burst word held at a core reset", guard_burst_at_reset, False),
     ("case guard, OUT_GAIN change on a live output", guard_gain_on_live_output, False),
     ("case guard, transfer open at an APB reset", guard_transfer_at_apb_reset, False),
+    ("case guard, write cut by an APB reset at its response", guard_write_cut_at_response, False),
 ]

@@ -34,6 +34,12 @@ END = 0xFF
 APB_BOUND = 64
 RESET_GAP = 15
 
+# APB reset flag: presetn falls in the cycle in which the slave raises PREADY
+# for the transfer on the bus. That transfer is cut and runs a second time
+# after the release, which ends at most this many cycles after the event edge.
+AT_RESPONSE = 0x01
+RESPONSE_RELEASE = 48
+
 
 class CaseError(Exception):
     """The stimulus asks for an outcome that the specification leaves free."""
@@ -68,13 +74,14 @@ def bitrev5(value):
 
 
 class Event:
-    def __init__(self, kind, epoch, edge, a=0, d=0, note=""):
+    def __init__(self, kind, epoch, edge, a=0, d=0, note="", flags=0):
         self.kind = kind
         self.epoch = epoch
         self.edge = edge
         self.a = a
         self.d = d
         self.note = note
+        self.flags = flags
 
     def __repr__(self):
         return (f"Event(0x{self.kind:02x}, epoch {self.epoch}, edge {self.edge}, "
@@ -722,7 +729,8 @@ class Block:
 
         # Leave room for a transfer of the testbench itself after every reset
         self.last_apb_end = max(self.last_apb_end, base) + APB_BOUND
-        releases = sorted(self.absolute(epoch, reset.edge) + 12 for reset in apb_resets)
+        releases = sorted(self.absolute(epoch, reset.edge)
+                          + (RESPONSE_RELEASE if reset.flags & AT_RESPONSE else 12) for reset in apb_resets)
 
         for event in apb:
             lo = self.absolute(epoch, event.edge)
@@ -746,7 +754,13 @@ class Block:
             event.effect = hi - base
             for reset in apb_resets:
                 start = self.absolute(epoch, reset.edge)
-                if lo < start + 12 and hi > start - 2:
+                if reset.flags & AT_RESPONSE:
+                    # Only a read may be cut and run again, and it must be the one on the bus
+                    if lo == start and event.kind == APB_READ:
+                        continue
+                    if lo < start + RESPONSE_RELEASE and hi > start - 2:
+                        raise CaseError(f"transfer {event} open at the APB reset at edge {reset.edge}")
+                elif lo < start + 12 and hi > start - 2:
                     raise CaseError(f"transfer {event} open at the APB reset at edge {reset.edge}")
 
 

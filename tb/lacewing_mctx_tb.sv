@@ -55,9 +55,11 @@ module lacewing_mctx_tb;
         CHECK_HOLD,
         CHECK_READY_WORD,
         CHECK_READY_RESET,
+        CHECK_ACCEPT,
         CHECK_PREADY_RESET,
         CHECK_ERROR_RESET,
         CHECK_APB,
+        CHECK_PRDATA,
         CHECK_PROBE,
         CHECK_RUN,
         CHECK_GROUPS
@@ -71,6 +73,7 @@ module lacewing_mctx_tb;
         logic [15:0] addr;
         logic [31:0] data;
         logic [7:0]  flags;
+        logic [31:0] extra;
     } stim_event_t;
 
     // Design ports
@@ -202,6 +205,7 @@ module lacewing_mctx_tb;
     int          apb_wait = 0;
     int          core_resets_in_transfer = 0;
     int          apb_resets_in_transfer = 0;
+    int          apb_resets_at_response = 0;
     longint      pclk_edges = 0;
     bit          pready_seen = 1'b0;
     bit          pslverr_seen = 1'b0;
@@ -233,9 +237,11 @@ module lacewing_mctx_tb;
             CHECK_HOLD:         return "iq_i and iq_q held";
             CHECK_READY_WORD:   return "bst_ready low after a word";
             CHECK_READY_RESET:  return "bst_ready low to F(0)";
+            CHECK_ACCEPT:       return "burst words accepted on time";
             CHECK_PREADY_RESET: return "PREADY low in APB reset";
             CHECK_ERROR_RESET:  return "PSLVERR in core reset";
             CHECK_APB:          return "APB outcomes";
+            CHECK_PRDATA:       return "PRDATA 0 outside reads";
             CHECK_PROBE:        return "probes after a reset";
             CHECK_RUN:          return "end of run";
             default:            return "other";
@@ -275,6 +281,7 @@ module lacewing_mctx_tb;
         item.addr    = word[87:72];
         item.data    = word[71:40];
         item.flags   = word[39:32];
+        item.extra   = word[31:0];
         return item;
     endfunction
 
@@ -525,16 +532,18 @@ module lacewing_mctx_tb;
     endtask
 
     // Retire an accepted word and offer the next one
-    task automatic step_burst(bit released, output bit accepted);
+    task automatic step_burst(bit released, int seen_epoch, int seen_edge, output bit accepted);
         int upcoming;
 
         accepted = bst_valid && ready_seen;
         if (accepted) begin
-            if (offering_probe)
+            if (offering_probe) begin
                 fail(CHECK_READY_RESET, $sformatf("%s: probe word accepted right after reset",
-                                                  position(epoch, edge_num)));
-            else
+                                                  position(seen_epoch, seen_edge)));
+            end else begin
+                check_acceptance(burst_events[burst_index], seen_epoch, seen_edge);
                 burst_index++;
+            end
         end
         offering_probe = 1'b0;
 
@@ -555,6 +564,21 @@ module lacewing_mctx_tb;
             probe_words++;
         end
     endtask
+
+    // Compare the edge that took a word with the edge the model gives
+    // Bit 31 of the extra field is set when the model takes the word within
+    // the run, and bits 27:0 then hold that edge of the event's epoch.
+    function automatic void check_acceptance(stim_event_t word, int seen_epoch, int seen_edge);
+        if (word.extra[31] && seen_epoch == word.epoch && seen_edge == int'(word.extra[27:0]))
+            pass(CHECK_ACCEPT);
+        else if (word.extra[31])
+            fail(CHECK_ACCEPT, $sformatf("%s: word accepted at %s, expected at edge %0d",
+                                         event_name(word), position(seen_epoch, seen_edge),
+                                         word.extra[27:0]));
+        else
+            fail(CHECK_ACCEPT, $sformatf("%s: word accepted at %s, expected to wait to the end",
+                                         event_name(word), position(seen_epoch, seen_edge)));
+    endfunction
 
     // Check bst_ready as the next edge will see it
     task automatic check_ready(bit accepted);
@@ -584,6 +608,8 @@ module lacewing_mctx_tb;
         real edge_ns;
         bit  released;
         bit  accepted;
+        int  seen_epoch;
+        int  seen_edge;
 
         forever begin
             @(posedge clk);
@@ -604,11 +630,13 @@ module lacewing_mctx_tb;
             check_outputs();
 
             #(CORE_DRIVE - CORE_SAMPLE_EARLY);
+            seen_epoch = epoch;
+            seen_edge = edge_num;
             released = !rst_n;
             step_core_reset(edge_ns);
             released = released && rst_n;
             step_strobe();
-            step_burst(released, accepted);
+            step_burst(released, seen_epoch, seen_edge, accepted);
 
             #(period_ns - CORE_SAMPLE_LEAD - CORE_DRIVE);
             check_ready(accepted);
@@ -778,6 +806,9 @@ module lacewing_mctx_tb;
             end
 
             // Assert and release presetn
+            // A reset with flag bit 0 waits for the edge that raises PREADY
+            // of the transfer on the bus and falls in that same cycle, before
+            // the master has seen the response.
             if (apb_reset_active) begin
                 apb_reset_cycles--;
                 if (apb_reset_cycles == 0) begin
@@ -788,10 +819,14 @@ module lacewing_mctx_tb;
                 end
             end else if (apb_reset_index < apb_resets.size()
                          && !position_before(core_epoch, core_edge, apb_resets[apb_reset_index].epoch,
-                                             apb_resets[apb_reset_index].at_edge)) begin
+                                             apb_resets[apb_reset_index].at_edge)
+                         && (!apb_resets[apb_reset_index].flags[0]
+                             || (apb_state == APB_ACCESS && apb_pready === 1'b1))) begin
                 presetn = 1'b0;
                 apb_reset_active = 1'b1;
                 apb_reset_cycles = int'(apb_resets[apb_reset_index].data);
+                if (apb_resets[apb_reset_index].flags[0])
+                    apb_resets_at_response++;
                 if (apb_state != APB_IDLE)
                     apb_resets_in_transfer++;
                 else
@@ -822,6 +857,14 @@ module lacewing_mctx_tb;
             pready_seen = apb_pready === 1'b1;
             pslverr_seen = apb_pslverr === 1'b1;
             prdata_seen = apb_prdata;
+            if (pclk_edges >= 3 && !(pready_seen && !pslverr_seen && apb_psel && apb_penable && !apb_pwrite)) begin
+                if (apb_prdata === 32'd0)
+                    pass(CHECK_PRDATA);
+                else
+                    fail(CHECK_PRDATA, $sformatf("%s: PRDATA 0x%08x PREADY %b PSLVERR %b outside a completing read",
+                                                 position(epoch, edge_num), apb_prdata, apb_pready,
+                                                 apb_pslverr));
+            end
             if (pclk_edges >= 3 && !presetn) begin
                 if (apb_pready === 1'b0)
                     pass(CHECK_PREADY_RESET);
@@ -849,15 +892,24 @@ module lacewing_mctx_tb;
         if (strobe_index < strobe_events.size())
             fail(CHECK_RUN, $sformatf("%0d of %0d strobes driven at the end of the run", strobe_index,
                                       strobe_events.size()), 1'b1);
-        if (burst_index < burst_events.size())
+        if (burst_index < burst_events.size()) begin
             $display("[tb] note: %0d burst words still wait at the end of the run",
                      burst_events.size() - burst_index);
+            if (burst_events[burst_index].extra[31])
+                fail(CHECK_ACCEPT, $sformatf("%s: word never accepted, expected at edge %0d",
+                                             event_name(burst_events[burst_index]),
+                                             burst_events[burst_index].extra[27:0]), 1'b1);
+        end
+        if (apb_reset_index < apb_resets.size())
+            fail(CHECK_RUN, $sformatf("%0d of %0d APB resets applied at the end of the run", apb_reset_index,
+                                      apb_resets.size()), 1'b1);
 
         // Print the checks by group
         $display("[tb] %0d APB transfers and %0d probes, %0d burst words and %0d probe words, %0d strobes",
                  apb_done, apb_probes, burst_index, probe_words, strobe_index);
-        $display("[tb] %0d core resets (%0d with a transfer in flight), %0d APB resets (%0d with a transfer in flight)",
-                 core_reset_index, core_resets_in_transfer, apb_reset_index, apb_resets_in_transfer);
+        $display("[tb] %0d core resets (%0d with a transfer in flight), %0d APB resets (%0d with a transfer in flight, %0d on its response)",
+                 core_reset_index, core_resets_in_transfer, apb_reset_index, apb_resets_in_transfer,
+                 apb_resets_at_response);
         for (int i = 0; i < int'(CHECK_GROUPS); i++) begin
             group = check_group_t'(i);
             if (group_passed[group] + group_failed[group] > 0)
