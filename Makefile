@@ -2,12 +2,13 @@
 
 SHELL      := /bin/bash
 PYTHON     ?= python3
+NUM_CORES  ?= 8
 CONFIG     := signoff/lacewing_mctx.toml
 RTL        := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 SRAM_MODEL := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 CELL_MODEL := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 
-.PHONY: all lint model cases unit bench mutants early floorcheck ci signoff clean
+.PHONY: all lint model cases unit bench early floorcheck ci signoff clean
 
 all: lint bench
 
@@ -34,23 +35,21 @@ unit:
 
 # Sign-off function checks on the RTL
 bench:
-	signoff run $(CONFIG) --only lock,design,bench
-
-mutants:
-	signoff run $(CONFIG) --only lock,design,bench,mutants
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff/function
 
 -include flow/flow.mk
+-include scripts/checks.mk
 
 # Constraints and taps on the placed database
 early: place
-	signoff run $(CONFIG) --early build/flow/a/3_place.odb
+	signoff run $(CONFIG) --early build/flow/a/3_place.odb --out build/signoff/early
 
 # Floorplan and scan targets on the placed database
 floorcheck: place
 	$(PYTHON) scripts/check_floorplan.py build/flow/a
 	$(PYTHON) scripts/check_floorplan.py --expect-fail tests/cases/floorplan_bad
 
-ci: lint model bench floorcheck early
+ci: lint model bench floorcheck early checks checks-selftest
 
 clean:
 	rm -rf build/flow build/signoff

@@ -1,0 +1,234 @@
+Lacewing-MCTX scan and layout checks
+====================================
+
+Every flip-flop of ``lacewing_mctx`` is a scan flip-flop. The flow swaps each
+``sg13g2_dfrbpq`` for its ``sg13g2_sdfrbpq`` twin at the floorplan, before the
+power grid is built, and stitches the chains after global placement. The core
+flops are split by x position into eight strips of equal count, and each strip
+is ordered in bands of ten rows that alternate direction. The APB flops form a
+ninth chain of their own, so no chain crosses a clock domain. A chain never
+ends on the first stage of a synchronizer.
+
+The chains of the placed database (build/flow/a/reports/scan_chains.txt) are:
+
+=======  =======  ========  =====  ==============================
+chain    scan_in  scan_out  clock  flops
+=======  =======  ========  =====  ==============================
+0 to 7   0 to 7   0 to 7    clk    462 or 463 each, 3,702 in all
+8        8        8         pclk   86
+=======  =======  ========  =====  ==============================
+
+In shift mode, test_mode and scan_en are both 1 and both clock ports run at
+40 ns. test_mode bypasses the reset synchronizers, so rst_n and presetn must be
+held high while you shift. The clock gates (``sg13g2_slgcp_1``) take scan_en
+on their test enable and pass every shift edge. The SRAM wrappers hold the
+memory enable low in test mode, so the macros are idle during shift.
+
+Running the checks
+------------------
+
+The targets are in ``scripts/checks.mk``. Each one reads a database given as
+``DB=`` (``build/flow/a/3_place.odb`` by default), or a netlist given as
+``NETLIST=`` where the check reads a netlist. A netlist is written from the
+database with OpenROAD, without fill, decap, tap and antenna cells. Every
+check prints its progress, ends with a PASS or FAIL line and exits non-zero
+on a miss or when it cannot run (a missing tool or file, a crash or a time-out).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 48 20
+
+   * - Target
+     - Reads
+     - Checks
+     - Where it runs
+   * - ``scan-shift``
+     - netlist
+     - Every chain shifts its own pattern with the listed length.
+     - CI (placed), sign-off
+   * - ``fourstate``
+     - RTL, netlist
+     - No control output is X or Z after both resets.
+     - CI (placed), sign-off
+   * - ``util``
+     - database
+     - Utilization of the core against the starting 54%.
+     - CI (placed), sign-off
+   * - ``hold-share``
+     - database
+     - Hold buffer area under 8% of standard-cell area.
+     - sign-off (CI reports 0)
+   * - ``clock-report``
+     - database
+     - Insertion delay, port register skew and SRAM clock lead at both corners.
+     - sign-off only
+   * - ``sram-inputs``
+     - synthesized and layout netlists
+     - Every SRAM input comes from registers without asynchronous reset.
+     - CI (placed), sign-off
+   * - ``checks-selftest``
+     - bad inputs
+     - Each check fails on its bad input for the stated reason.
+     - CI
+
+For the final database, run for example::
+
+    make scan-shift fourstate util hold-share clock-report sram-inputs DB=build/flow/a/final.odb
+
+``CHECK_THREADS`` (4) sets the threads of OpenROAD and of the Verilator build.
+
+Scan shift
+----------
+
+``scripts/scan_shift.py`` simulates the netlist in Verilator with test_mode
+and scan_en at 1, rst_n and presetn at 1 and both clocks at 40 ns. The cell
+models are written from the slow-corner Liberty by ``scripts/liberty.py``,
+which also writes the clock gate from its latch, since the Liberty gives only
+a state table for it. The SRAMs use their functional PDK models.
+
+Each scan_in gets its own random bit sequence of 2 L + 128 bits, where L is the
+longest chain. scan_out is sampled before every rising edge. Chain n passes
+when its output equals its own input delayed by exactly its listed length for
+every shift after the first L. The listed lengths come from the chain report
+beside the database (``CHAINS=`` to give another), and their sum must equal
+the number of scan flops in the netlist. For a chain that fails, the script
+names the input, delay and polarity that its output follows instead, if any
+(for example ``follows scan_in[6] after 742 shifts``). The build takes about
+70 s and the run under a second.
+
+Four-state reset
+----------------
+
+``scripts/fourstate.py`` runs the RTL and the netlist in Icarus with the same
+testbench. The cell models are the Liberty models with 50 ps from clock to
+output, because with zero delay a flop behind a buffered or gated clock takes
+the data that its neighbours have just launched. Each combinational output is
+written as the sum of all its prime implicants, which gives the exact result
+when some inputs are X (a multiplexer with an unknown select and equal data
+inputs gives that value).
+
+Both resets start unknown, are asserted at 1 ns and are released together at
+203 ns. All other inputs are idle and test_mode and scan_en are 0. For 3,000
+core cycles after the release the testbench requires the following:
+
+==============================  ==========================================
+output                          requirement
+==============================  ==========================================
+bst_ready, iq_valid             0 or 1 before every clk edge
+apb_pready, apb_pslverr         0 or 1 before every pclk edge
+iq_i, iq_q                      known in every cycle with iq_valid at 1
+apb_prdata                      known in every cycle with apb_pready at 1
+==============================  ==========================================
+
+At least one output sample must be seen, and any assertion of the RTL that
+fails is a miss. The coefficient memory is preset with non-zero values before
+the run. Software writes every coefficient before it enables a carrier, and
+unwritten coefficients would otherwise reach the outputs as 0 x X in the
+multipliers. Non-zero values keep an unknown sample visible. The symbol buffer
+and the context memory are left unknown. The netlist run takes about 20 s.
+
+Utilization
+-----------
+
+``scripts/util.tcl`` divides the area of the standard cells and macros by the
+area of the core, which it takes from the rows. Fill, decap, tap and antenna
+cells are left out. It fails when the database has no rows or no core, and
+reports the result against the specified starting utilization of 54% and the
+starting areas that the floorplan keeps in the database. It also reads a DEF
+with the PDK LEFs.
+
+Hold buffer share
+-----------------
+
+``scripts/hold_share.tcl`` sums the area of the cells that ``repair_timing
+-hold`` inserted, which it names ``hold`` followed by a number, and divides it
+by the standard-cell area counted as in the utilization. It fails above 8%.
+``HOLD_SHARE_LIMIT`` changes the limit. The placed database has no hold
+repair yet, so the check reports 0% there.
+
+Clock report
+------------
+
+``scripts/clock_report.tcl`` loads one corner in each OpenROAD session, reads
+``constraints/func.sdc`` and propagates the clocks. It reads parasitics from
+``SPEF=`` if given, extracts them from a routed database, or else estimates
+them from placement and says so. It fails at once while a clock port still
+drives more than 16 pins, which means that the tree has not been built.
+
+It reports the following:
+
+- the clock insertion delay of each clock, over every register,
+- the spread of clock arrivals at the port registers of each edge (registers
+  that a port reaches through logic alone),
+- for each SRAM, the lead of its clock over each interface register (the
+  registers that drive its inputs through logic and those that capture its
+  outputs).
+
+The lead is the register clock arrival less the macro clock arrival, both late
+arrivals of the rising edge. At the slow corner every lead must lie within 0.8
+to 1.0 ns. The fast corner is reported only, where about 0.5 ns is expected.
+Note that the write data of the filter-bank banks comes from the lane adders
+without a register, so their interface registers include the adders' source
+registers.
+
+SRAM inputs
+-----------
+
+``scripts/sram_inputs.py`` reads a netlist through Yosys and traces each input
+bit of each SRAM back through combinational cells to the flops that drive it.
+The clock pins are not traced, and tie cells and constants end a trace. It
+fails if a source flop has an asynchronous clear or preset that is not tied
+inactive, if the source is a latch, or if a port or another macro reaches the
+pin without a register. ``make sram-inputs`` checks the synthesized netlist
+and the layout netlist.
+
+Bad inputs
+----------
+
+``make checks-selftest`` runs every check on a bad input and requires it to
+fail with the stated message. The bad databases and netlists are made from
+``DB`` at run time, so that they follow the current design.
+
+==============  =====================================================  ============================
+check           bad input (tests/cases)                                expected failure
+==============  =====================================================  ============================
+scan_shift      scan inputs of the 100th and 2000th scan flop swapped  chains broken or misordered
+fourstate       every frame sequencer flop with its reset tied high    X at the control outputs
+util            DEF with a die and no rows                             no rows or no core
+hold_share      hold repair with ideal clocks and a 0.3 ns margin      share over the limit
+clock_report    the placed database, before the tree                   no clock tree yet
+clock_report    a stock clock tree built on the placed database        lead outside 0.8 to 1.0 ns
+sram_inputs     symbol buffer with a reset on one address register     RESET_B on rst_n
+==============  =====================================================  ============================
+
+Results on the placed database
+------------------------------
+
+==============  ==============================================================
+check           result
+==============  ==============================================================
+scan-shift      PASS, 9 chains of 3,788 flops
+fourstate       PASS on the RTL and the netlist, 247 output samples, no misses
+util            PASS, 56.2% of the core (start 54.0%)
+hold-share      PASS, no hold buffers yet
+sram-inputs     PASS on the synthesized and the layout netlist
+clock-report    FAIL, no clock tree yet
+==============  ==============================================================
+
+What the checks leave out
+-------------------------
+
+- The shift test runs without delays, so shift timing and hold rest on the
+  sign-off timing of the shift mode. Capture cycles, the capture of the SRAM
+  outputs and fault coverage are not tested.
+- The shift test checks lengths and the order of bits, not which flop sits at
+  which position in a chain.
+- The four-state test drives idle inputs only. It does not show that the
+  datapath is free of X with carriers enabled, and it relies on the preset
+  coefficients.
+- The clock report has been run only on placed databases (the placed one and
+  one with a stock tree). The extraction of a routed database and the passing
+  case of the lead window have not been run yet.
+- The SRAM input check does not look at glitches on the combinational write
+  data of the filter-bank banks, which settle after the clock edge that
+  launches them.
