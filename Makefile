@@ -38,6 +38,7 @@ bench:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff/function
 
 -include flow/flow.mk
+-include flow/backend.mk
 -include scripts/checks.mk
 
 # Constraints and taps on the placed database

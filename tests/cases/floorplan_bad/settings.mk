@@ -28,3 +28,4 @@ export SCAN_APB_CHAINS = 1
 # Placement
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 0
+export SETUP_MARGIN = 0.6

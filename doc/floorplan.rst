@@ -1,0 +1,270 @@
+Lacewing-MCTX floorplan
+=======================
+
+The block is a flat 4:1 strip in which data flows from west to east. Burst
+words enter on the west edge, pass the symbol buffer and the modulator, are
+transformed between the two IFFT buffers in the middle and leave the filter
+bank as I/Q samples on the east edge. The nine memories stand in two rows
+along the long edges with their pins facing the central band, where all the
+logic is placed. APB enters on the north edge west of the north row, and the
+clock, resets and test ports enter through a gap in the south row.
+
+Everything below is built by ``make synth``, ``make floorplan`` and ``make
+place``, and the figures are those of the current RTL. The settings named in
+capitals live in the flow's settings file (``flow/settings.mk``).
+
+Size
+----
+
+The core is sized from the synthesized netlist, once the ABC buffers are
+removed and every flip-flop has been swapped for its scan twin.
+
+=================================  ================
+quantity                           value
+=================================  ================
+logic cells (planned 32,000)       28,355
+flip-flops                         3,788
+clock gates                        71
+tie cells                          4,595
+cell area with scan flops          497,233 um2
+macro area                         448,398 um2
+=================================  ================
+
+The macro area is six 256x32 macros of 416.64 x 118.78 um and three 64x64
+macros of 784.48 x 64.36 um. At the starting utilization of 54%, macros
+included, the core must be (497,233 + 448,398) / 0.54 = 1,751,000 um2. A
+4:1 outline of that area is 661.5 um high (175 rows of 3.78 um) and
+2,647.2 um wide (5,515 sites of 0.48 um). The die adds 10.08 um on the east
+and west and 11.34 um on the north and south, which is whole sites and rows
+and leaves the pins clear of the core. The die is 2,667.36 x 684.18 um.
+
+The logic came out 11% below the planned 32,000 cells. Repair at placement
+adds about 4,000 buffers, which raises the cell utilization of the core to
+about 56%.
+
+Macro placement
+---------------
+
+The floorplan script finds each memory by its wrapper instance (for example
+``u_ifft_buf0``), so the flat names of the netlist don't matter. Every macro
+is fixed (FIRM) on the 0.48 um site grid and on a row boundary.
+
+================  ==========  ===========  ======  ==========================
+instance          macro       orientation  row     lower left corner (um)
+================  ==========  ===========  ======  ==========================
+u_ifft_buf0       64x64       R0           north   502.08, 604.80
+u_pfb_coef        256x32      R0           north   1,326.72, 551.88
+u_pfb_bank0       256x32      R0           north   1,783.68, 551.88
+u_pfb_bank1       256x32      R0           north   2,240.64, 551.88
+u_context         64x64       MX           south   10.08, 11.34
+u_ifft_buf1       64x64       MX           south   834.72, 11.34
+u_pfb_bank2       256x32      MX           south   1,783.68, 11.34
+u_pfb_bank3       256x32      MX           south   2,240.64, 11.34
+u_symbol_buffer   256x32      R0           stack   50.40, 158.76
+================  ==========  ===========  ======  ==========================
+
+The macros have all their pins on one long edge. R0 puts that edge at the
+bottom of the north row and MX puts it at the top of the south row, so both
+rows face the band. Neighbours in a row stand one channel
+(``MACRO_CHANNEL``, 40 um) apart.
+
+The north row is packed against the east end. It is 784.48 + 3 x 416.64 +
+3 x 40 = 2,154.4 um long, which leaves 492 um of the north edge at the west
+end for the APB pins and the APB slave. The south row is built from both
+ends. u_context and u_ifft_buf1 start at the west edge and u_pfb_bank2 and
+u_pfb_bank3 end at the east edge, so the two rows need 2,482.2 um and leave a
+gap of 164.5 um between u_ifft_buf1 and u_pfb_bank2 for the south pins. The
+two IFFT buffers overlap by 452 um in x, which is where the butterfly
+between them is placed.
+
+The symbol buffer stands over u_context with its pins down, so that the
+burst input and the modulator share the space between the two memories. Its
+distance from u_context (``STACK_GAP``) is twice a channel, 80 um, because
+that space holds the interface registers and tie cells of both macros. Over
+the 417 um where the two macros overlap, this is about 145 flip-flops and 150
+tie cells, or 10,200 um2, which needs about 72 um of height at the 50%
+density of the pin-edge strips. The symbol buffer also stands one channel
+east of the core edge, so that the gap is open at both ends and the burst
+wiring can reach it from the west. A first placement with a 40 um gap against
+the west edge overflowed global routing there (see the run records).
+
+Keep-outs and density
+---------------------
+
+The rows are cut under every macro and for ``MACRO_HALO`` (5 um) around it,
+so no cell is placed next to a macro edge and the router keeps room to reach
+the pins. Soft placement blockages fill the channels between neighbours in a
+row, from the core edge to the pin edge, so that global placement doesn't
+pack loose logic into them. Repair buffers may still go there.
+
+Along every pin edge a strip of ``PIN_STRIP`` (20 um) is capped at 50%
+density (``PIN_STRIP_DENSITY``). The capture register of each read must sit
+within about 50 um of its pin, because the slow-corner clock-to-output of 5.2
+to 5.3 ns leaves little of the 7.10 ns period for wire, and these strips
+leave room for those registers, for hold buffers and for pin access.
+
+Pins
+----
+
+Pins are placed by edge with Metal3 on the west and east edges and Metal2 on
+the north and south edges. The regions are computed from the macro positions.
+The pins are placed twice, once at the floorplan and again after a first
+global placement, so that each bus lands next to its logic.
+
+======  ===================================================  =============================
+edge    ports                                                region
+======  ===================================================  =============================
+west    bst_valid, bst_ready, bst_carrier, bst_data,         40 um above u_symbol_buffer
+        bst_strobe                                           to 40 um below the die top
+east    iq_valid, iq_i, iq_q                                 between the two rows, 40 um
+                                                             clear of each
+north   apb_*, pclk, presetn                                 40 um from the west corner to
+                                                             40 um before u_ifft_buf0
+south   clk, rst_n, test_mode, scan_en, scan_in, scan_out    the gap between u_ifft_buf1
+                                                             and u_pfb_bank2, 5 um clear
+======  ===================================================  =============================
+
+Note that no pin faces a macro that is flush with the edge. A pin there has
+no way into the core below Metal5, and the first placement showed exactly
+that congestion.
+
+Power grid
+----------
+
+The grid is built in the floorplan stage. Scan replacement runs before it,
+which is the order that avoids a known crash of scan replacement on this
+kit.
+
+=========  ====================  ==========  ========  =====================================
+layer      direction             width (um)  pitch     purpose
+=========  ====================  ==========  ========  =====================================
+Metal1     east to west          0.44        rows      cell rails
+TopMetal1  north to south        2.2         75.6 um   straps over the whole block, block pins
+Metal5     east to west          2.0         12 um     over each macro, across its supply pins
+=========  ====================  ==========  ========  =====================================
+
+The Metal1 rails connect to TopMetal1 by via stacks wherever they cross. The
+kit's stock grid does not reach the macros, whose VDD!, VDDARRAY! and VSS!
+pins run north to south on Metal4. Each macro therefore gets its own Metal5
+stripes, a VDD and a VSS stripe 4 um apart in every 12 um, connected down to
+Metal4 and up to TopMetal1. In the 64x64 macro the periphery pins (VDD!)
+cover the 38.8 um next to the signal pins and the array pins (VDDARRAY!) the
+top 18.9 um, and the 12 um pitch puts at least one VDD stripe over each
+region in both R0 and MX. VDD!, VDDARRAY! and VSS! are joined to VDD and VSS
+by global connection.
+
+TopMetal2 belongs to the chip. The chip is assumed to cross the block with
+VDD and VSS straps every 150 um, so the IR analysis should feed each
+TopMetal1 strap only at those crossings, which the floorplan stage lists in
+its power_sources.toml report. With straps 75.6 um apart, a Metal1 rail
+reaches a via stack within 37.8 um, and a TopMetal1 strap reaches a chip
+strap within 75 um. The drop has not been analysed at this stage. The
+sign-off IR check holds it to 3% per rail.
+
+Clock tree
+----------
+
+``clk`` enters in the south pin gap, which lies between the two halves of
+the datapath. The tree should run a buffered trunk east and west along the
+band with taps in each zone and leaf clusters of at most 8 sinks, because the
+Liberty fanout limit of 8 also binds clock nets. ``pclk`` enters on the north
+edge beside the APB pins and feeds a small tree of its own in the west zone.
+
+The macro clock pins hang from their own branches and should be clocked 0.8
+to 1.0 ns (slow corner) ahead of their interface registers. The lead comes
+from the macros' input hold, which is not met by a register clock-to-output
+alone.
+
+=============================================  ========  ========
+figure                                         slow      fast
+=============================================  ========  ========
+hold of A_ADDR, 64x64 and 256x32               0.85 ns   0.34 ns
+hold of A_DIN and A_BM, 64x64                  1.05 ns   0.41 ns
+hold of A_DIN and A_BM, 256x32                 0.91 ns   0.36 ns
+scan flip-flop clock to Q                      0.37 ns   0.17 ns
+A_CLK to A_DOUT                                5.13 to   1.88 to
+                                               5.29 ns   1.94 ns
+=============================================  ========  ========
+
+The hold figures are the Liberty values at the fastest input and clock
+slews, so they are the smallest that apply. A write data bit of a 64x64
+macro needs a lead of at least 1.05 + 0.06 - 0.37 = 0.74 ns at the slow
+corner with the hold uncertainty of the B stepping, and 0.41 + 0.06 - 0.17 =
+0.30 ns at the fast corner. A lead built from buffer and wire delay shrinks
+to about half at the fast corner, so 0.8 to 1.0 ns at slow gives 0.4 to 0.5
+ns at fast, which meets both. The read path gains the same lead, so a 64x64
+read has 7.10 - 0.21 - 5.29 + 0.8 = 2.4 ns for the capture setup, the wire
+and the 5% derate.
+
+Scan
+----
+
+Every flip-flop is replaced by its scan twin (for example sg13g2_dfrbpq_1
+by sg13g2_sdfrbpq_1) in the floorplan stage, with SCE on ``scan_en``. The
+chains are stitched after global placement. The core flip-flops are split by
+x into 8 strips of equal count, one chain each, and the APB flip-flops form
+chain 8. Within a chain the flip-flops are ordered in bands of ten rows,
+alternating east and west. Each chain runs from ``scan_in[i]`` to
+``scan_out[i]``, and the tie that held ``scan_out[i]`` low in the RTL is
+removed.
+
+=======  ========  ==========
+chain    domain    flip-flops
+=======  ========  ==========
+0 to 7   clk       462 or 463
+8        pclk      86
+=======  ========  ==========
+
+A chain never crosses a clock domain, and it never ends on the first stage of
+a synchronizer, because that stage must feed nothing but the second stage
+once case analysis has removed the scan paths.
+
+Routing layers
+--------------
+
+Signals route on Metal2 to Metal5, with pins on Metal2 and Metal3.
+TopMetal1 carries only supply, and nothing is drawn on TopMetal2. Global
+routing derates Metal2 by 0.65, Metal3 by 0.5 and Metal4 and Metal5 by 0.15.
+
+Placement
+---------
+
+Global placement runs with routability weights at a target density of 0.60.
+Timing-driven placement is left off (``GPL_TIMING_DRIVEN`` is 0), as is
+usual on this kit once the netlist holds scan flops, and setup is left to
+repair. It runs twice,
+first without the pins and then again after they have been placed next to
+their logic. The chains are stitched next, so that repair sees their wires.
+
+``repair_design`` then works to a slew margin of 33%, which aims at the
+0.8 ns limit of the B stepping instead of the 1.2 ns of this one, so that the
+ECO finds few slew faults to mend. ``repair_timing`` works to a setup margin
+of 0.6 ns (``SETUP_MARGIN``) over the placement estimate. A global route of
+the placed design reads setup 0.6 ns worse than the placement estimate, and
+the margin brings the routed estimate to within 0.27 ns of zero (see the run
+records). The functional case analysis holds during setup repair, since the
+scan controls would otherwise create paths between the two clocks that
+exist in no mode.
+
+========================================  ==================
+figure of the reference placement         value
+========================================  ==================
+setup worst slack, placement estimate     +0.188 ns
+setup worst slack, global route           -0.269 ns
+setup TNS, global route                   -0.776 ns
+global route overflow                     0
+design area, cells and macros             986,025 um2 (56%)
+========================================  ==================
+
+Checks
+------
+
+The place target stops with an error when a constraint matches nothing, an
+endpoint is unconstrained, a macro is unfixed, off the grid, outside the core
+or overlapping another, or a supply pin is not on its net or a grid is
+broken. The constraints, macros and supplies are checked before placement
+and again with the placed design. ``scripts/check_floorplan.py`` reads the
+placed database and holds it to this document: starting utilization,
+outline, macro rows and orientations, channels, keep-outs, pin edges, chains
+and routing layers. ``tests/cases/floorplan_bad`` is a case that it must
+reject.

@@ -1,0 +1,448 @@
+#!/usr/bin/env python3
+# Floorplan and scan check
+
+import argparse
+import json
+import os
+import re
+import subprocess
+import sys
+import tempfile
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+
+# Targets of the specification and the locked limits
+TARGET_UTILIZATION = 54.0
+TARGET_ASPECT = 4.0
+TARGET_TOP_LAYER = "Metal5"
+TARGET_TOP_SUPPLY_LAYER = "TopMetal1"
+CHIP_SUPPLY_LAYER = "TopMetal2"
+CORE_CHAINS = 8
+APB_CHAINS = 1
+LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
+
+NORTH_ROW = ["u_ifft_buf0", "u_pfb_coef", "u_pfb_bank0", "u_pfb_bank1"]
+SOUTH_ROW = ["u_context", "u_ifft_buf1", "u_pfb_bank2", "u_pfb_bank3"]
+SYMBOL_BUFFER = "u_symbol_buffer"
+PIN_SIDES = [
+    (r"bst_.*", "west"),
+    (r"iq_.*", "east"),
+    (r"apb_.*|pclk|presetn", "north"),
+    (r"clk|rst_n|test_mode|scan_en|scan_in.*|scan_out.*", "south"),
+]
+
+
+def read_settings(path):
+    settings = {}
+    with open(path) as handle:
+        for line in handle:
+            found = re.match(r"^export\s+(\w+)\s*=\s*(.*?)\s*$", line)
+            if found:
+                settings[found.group(1)] = found.group(2)
+    return settings
+
+
+# Facts from the database, run inside openroad -python
+def dump_facts(database, out_path):
+    import odb
+
+    db = odb.dbDatabase.create()
+    odb.read_db(db, database)
+    block = db.getChip().getBlock()
+    dbu = block.getDbUnitsPerMicron()
+
+    def box(shape):
+        return [shape.xMin() / dbu, shape.yMin() / dbu, shape.xMax() / dbu, shape.yMax() / dbu]
+
+    def property_value(name):
+        found = odb.dbDoubleProperty.find(block, name)
+        return found.getValue() if found else None
+
+    facts = {
+        "database": database,
+        "die": box(block.getDieArea()),
+        "core": box(block.getCoreArea()),
+        "start_cell_area": property_value("start_cell_area"),
+        "start_macro_area": property_value("start_macro_area"),
+    }
+
+    # Macros with the edge that their signal pins face
+    macros = {}
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if not master.isBlock():
+            continue
+        outline = box(inst.getBBox())
+        pin_y = [(shape.yMin() + shape.yMax()) / 2
+                 for mterm in master.getMTerms() if mterm.getSigType() not in ("POWER", "GROUND")
+                 for mpin in mterm.getMPins() for shape in mpin.getGeometry()]
+        low_pins = sum(pin_y) / len(pin_y) < master.getHeight() / 2
+        flipped = inst.getOrient() in ("MX", "R180")
+        faces = "south" if low_pins != flipped else "north"
+        wrapper = inst.getName().split(".")[-2]
+        macros[wrapper] = {
+            "instance": inst.getName(),
+            "master": master.getName(),
+            "box": outline,
+            "orient": inst.getOrient(),
+            "status": inst.getPlacementStatus(),
+            "pins_face": faces,
+        }
+    facts["macros"] = macros
+
+    # Standard cells within the keep-out and rows under macros
+    halo = float(read_settings(os.path.join(ROOT, "flow", "settings.mk"))["MACRO_HALO"])
+    keep_outs = [[m["box"][0] - halo, m["box"][1] - halo, m["box"][2] + halo, m["box"][3] + halo]
+                 for m in macros.values()]
+
+    def overlaps(first, second):
+        return first[0] < second[2] and second[0] < first[2] and first[1] < second[3] and second[1] < first[3]
+
+    facts["cells_in_keep_out"] = sorted(
+        inst.getName() for inst in block.getInsts()
+        if not inst.getMaster().isBlock() and any(overlaps(box(inst.getBBox()), zone) for zone in keep_outs))[:20]
+    facts["rows_in_keep_out"] = sum(1 for row in block.getRows()
+                                    if any(overlaps(box(row.getBBox()), zone) for zone in keep_outs))
+    facts["blockages"] = [{"box": box(blockage.getBBox()), "soft": blockage.isSoft(),
+                           "max_density": blockage.getMaxDensity()} for blockage in block.getBlockages()]
+
+    # Ports with the die edge they sit on
+    die = facts["die"]
+    ports = {}
+    for bterm in block.getBTerms():
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        for bpin in bterm.getBPins():
+            for shape in bpin.getBoxes():
+                pin = box(shape)
+                distance = {"west": pin[0] - die[0], "east": die[2] - pin[2],
+                            "south": pin[1] - die[1], "north": die[3] - pin[3]}
+                ports[bterm.getName()] = {"side": min(distance, key=distance.get), "box": pin,
+                                          "layer": shape.getTechLayer().getName()}
+    facts["ports"] = ports
+
+    # Layers used by signal and supply wiring
+    signal_layers = set()
+    supply_layers = set()
+    for net in block.getNets():
+        if net.getSigType() in ("POWER", "GROUND"):
+            for swire in net.getSWires():
+                for wire in swire.getWires():
+                    if not wire.isVia():
+                        supply_layers.add(wire.getTechLayer().getName())
+        elif net.getWire() is not None:
+            shapes = odb.dbWireShapeItr()
+            shape = odb.dbShape()
+            shapes.begin(net.getWire())
+            while shapes.next(shape):
+                if shape.getTechLayer() is not None:
+                    signal_layers.add(shape.getTechLayer().getName())
+    facts["signal_wire_layers"] = sorted(signal_layers)
+    facts["supply_wire_layers"] = sorted(supply_layers)
+    facts["supply_pin_layers"] = sorted({shape.getTechLayer().getName()
+                                         for bterm in block.getBTerms() if bterm.getSigType() in ("POWER", "GROUND")
+                                         for bpin in bterm.getBPins() for shape in bpin.getBoxes()})
+
+    # Clock domain of a flop, traced through gates and buffers to a port
+    def clock_root(iterm):
+        net = iterm.getNet()
+        for _ in range(16):
+            if net is None:
+                return None
+            bterms = list(net.getBTerms())
+            if bterms:
+                return bterms[0].getName()
+            drivers = [load for load in net.getITerms() if load.isOutputSignal()]
+            if not drivers:
+                return None
+            gate = drivers[0].getInst()
+            source = gate.findITerm("CLK") or gate.findITerm("A")
+            if source is None:
+                return None
+            net = source.getNet()
+        return None
+
+    # Loads reached from a net through buffers and inverters
+    def reached(net):
+        scan_pins = []
+        ports = []
+        inversions = {}
+        pending = [(net, 0)]
+        seen = set()
+        while pending:
+            current, inverted = pending.pop()
+            if current is None or current.getName() in seen:
+                continue
+            seen.add(current.getName())
+            ports += [(bterm.getName(), inverted) for bterm in current.getBTerms()
+                      if bterm.getIoType() == "OUTPUT"]
+            for load in current.getITerms():
+                if load.isOutputSignal():
+                    continue
+                gate = load.getInst()
+                master = gate.getMaster().getName()
+                if load.getMTerm().getName() == "SCD":
+                    scan_pins.append(load)
+                    inversions[gate.getName()] = inverted
+                elif re.match(r"sg13g2_(buf|dlygate|inv)", master):
+                    output = [term for term in gate.getITerms() if term.isOutputSignal()]
+                    if output:
+                        pending.append((output[0].getNet(), inverted ^ master.startswith("sg13g2_inv")))
+        return scan_pins, ports, inversions
+
+    # Follow each chain from its scan_in through SCD pins to a scan_out
+    flops = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("sg13g2_sdf")]
+    chains = []
+    stitched = set()
+    index = 0
+    while block.findBTerm(f"scan_in[{index}]") is not None:
+        net = block.findBTerm(f"scan_in[{index}]").getNet()
+        members = []
+        domains = set()
+        inverted = 0
+        ending = []
+        while net is not None:
+            scan_pins, ports, inversions = reached(net)
+            if len(scan_pins) != 1 or scan_pins[0].getInst().getName() in stitched:
+                ending = [name for name, _ in ports]
+                inverted += sum(flag for _, flag in ports)
+                break
+            flop = scan_pins[0].getInst()
+            members.append(flop.getName())
+            stitched.add(flop.getName())
+            inverted += inversions[flop.getName()]
+            domains.add(clock_root(flop.findITerm("CLK")))
+            net = flop.findITerm("Q").getNet()
+        chains.append({"scan_in": f"scan_in[{index}]", "scan_out": ending if members else [],
+                       "length": len(members), "inversions": inverted,
+                       "domains": sorted(str(domain) for domain in domains),
+                       "first": members[0] if members else None, "last": members[-1] if members else None})
+        index += 1
+    facts["chains"] = chains
+    facts["scan_flops"] = len(flops)
+    facts["unstitched_flops"] = sorted(flop.getName() for flop in flops if flop.getName() not in stitched)[:20]
+    facts["unstitched_count"] = sum(1 for flop in flops if flop.getName() not in stitched)
+    facts["plain_flops"] = sorted(inst.getName() for inst in block.getInsts()
+                                  if re.match(r"sg13g2_(df|dlh|dll)", inst.getMaster().getName()))[:20]
+
+    with open(out_path, "w") as handle:
+        json.dump(facts, handle, indent=1, sort_keys=True)
+
+
+class Checker:
+    def __init__(self):
+        self.misses = 0
+
+    def check(self, passed, text):
+        print(f"  {'pass' if passed else 'MISS'}  {text}")
+        if not passed:
+            self.misses += 1
+
+
+def run_checks(facts, settings):
+    result = Checker()
+    check = result.check
+    core = facts["core"]
+    core_width = core[2] - core[0]
+    core_height = core[3] - core[1]
+    row_height = 3.78
+
+    print("settings")
+    check(float(settings["CORE_UTILIZATION"]) == TARGET_UTILIZATION,
+          f"starting utilization setting {settings['CORE_UTILIZATION']}% (target {TARGET_UTILIZATION:g}%)")
+    check(float(settings["CORE_ASPECT_RATIO"]) == TARGET_ASPECT,
+          f"aspect ratio setting {settings['CORE_ASPECT_RATIO']} (target {TARGET_ASPECT:g})")
+    check(settings["MAX_ROUTING_LAYER"] == TARGET_TOP_LAYER,
+          f"top routing layer {settings['MAX_ROUTING_LAYER']} (target {TARGET_TOP_LAYER})")
+    check(settings["MIN_ROUTING_LAYER"] in LAYERS and
+          LAYERS.index(settings["MIN_ROUTING_LAYER"]) <= LAYERS.index(settings["MAX_ROUTING_LAYER"]),
+          f"bottom routing layer {settings['MIN_ROUTING_LAYER']}")
+    check(int(settings["SCAN_CORE_CHAINS"]) == CORE_CHAINS and int(settings["SCAN_APB_CHAINS"]) == APB_CHAINS,
+          f"chains {settings['SCAN_CORE_CHAINS']} core and {settings['SCAN_APB_CHAINS']} APB "
+          f"(target {CORE_CHAINS} and {APB_CHAINS})")
+
+    print("outline")
+    aspect = core_width / core_height
+    check(abs(aspect - TARGET_ASPECT) <= 0.02 * TARGET_ASPECT,
+          f"core {core_width:.2f} x {core_height:.2f} um, aspect {aspect:.3f}")
+    start_area = (facts["start_cell_area"] or 0) + (facts["start_macro_area"] or 0)
+    utilization = 100.0 * start_area / (core_width * core_height)
+    check(abs(utilization - float(settings["CORE_UTILIZATION"])) <= 1.0,
+          f"starting utilization {utilization:.1f}% with macros")
+
+    print("macros")
+    macros = facts["macros"]
+    expected = NORTH_ROW + SOUTH_ROW + [SYMBOL_BUFFER]
+    check(sorted(macros) == sorted(expected), f"{len(macros)} memories found, {len(expected)} planned")
+    if not all(name in macros for name in expected):
+        return result.misses + 1
+    for name in expected:
+        macro = macros[name]
+        check(macro["status"] in ("FIRM", "LOCKED"), f"{name} fixed ({macro['status']})")
+    for name in NORTH_ROW:
+        macro = macros[name]
+        check(macro["orient"] == "R0" and macro["pins_face"] == "south",
+              f"{name} {macro['orient']}, pins face {macro['pins_face']} (north row: R0, south)")
+        check(core[3] - macro["box"][3] < row_height, f"{name} on the north edge")
+    for name in SOUTH_ROW:
+        macro = macros[name]
+        check(macro["orient"] == "MX" and macro["pins_face"] == "north",
+              f"{name} {macro['orient']}, pins face {macro['pins_face']} (south row: MX, north)")
+        check(macro["box"][1] - core[1] < row_height, f"{name} on the south edge")
+    symbol = macros[SYMBOL_BUFFER]
+    context = macros["u_context"]
+    check(symbol["orient"] == "R0" and symbol["pins_face"] == "south",
+          f"{SYMBOL_BUFFER} {symbol['orient']}, pins face {symbol['pins_face']} (R0, south)")
+
+    print("channels")
+    channel = float(settings["MACRO_CHANNEL"])
+    for row in (NORTH_ROW, SOUTH_ROW[:2], SOUTH_ROW[2:]):
+        for west, east in zip(row, row[1:]):
+            gap = macros[east]["box"][0] - macros[west]["box"][2]
+            check(gap >= channel - 0.5, f"{west} to {east}: {gap:.2f} um")
+    gap = symbol["box"][1] - context["box"][3]
+    stack_gap = float(settings["STACK_GAP"])
+    check(gap >= stack_gap - 0.5 and symbol["box"][0] < context["box"][2],
+          f"u_context to {SYMBOL_BUFFER}: {gap:.2f} um (at least {stack_gap:g})")
+    check(symbol["box"][0] - core[0] >= channel - 0.5,
+          f"{SYMBOL_BUFFER} {symbol['box'][0] - core[0]:.2f} um from the west edge")
+    check(core[2] - macros["u_pfb_bank1"]["box"][2] < 1.0, "north row packed against the east end")
+    check(macros["u_ifft_buf1"]["box"][2] < macros["u_pfb_bank2"]["box"][0] - 2 * channel,
+          "south pin gap between u_ifft_buf1 and u_pfb_bank2")
+
+    print("keep-outs")
+    check(not facts["cells_in_keep_out"],
+          f"no cell within {settings['MACRO_HALO']} um of a macro {facts['cells_in_keep_out'][:3]}")
+    check(facts["rows_in_keep_out"] == 0, f"{facts['rows_in_keep_out']} rows in a keep-out")
+    soft = [blockage["box"] for blockage in facts["blockages"] if blockage["soft"]]
+    for row in (NORTH_ROW, SOUTH_ROW[:2], SOUTH_ROW[2:]):
+        for west, east in zip(row, row[1:]):
+            x0 = macros[west]["box"][2]
+            x1 = macros[east]["box"][0]
+            covered = any(zone[0] <= x0 + 0.5 and zone[2] >= x1 - 0.5 for zone in soft)
+            check(covered, f"soft blockage between {west} and {east}")
+    limit = float(settings["PIN_STRIP_DENSITY"])
+    strips = [blockage for blockage in facts["blockages"] if not blockage["soft"] and blockage["max_density"] > 0]
+    for name in expected:
+        macro = macros[name]
+        edge = macro["box"][1] if macro["pins_face"] == "south" else macro["box"][3]
+        found = [strip for strip in strips if abs(strip["box"][3 if macro["pins_face"] == "south" else 1] - edge) < 0.5
+                 and strip["box"][0] <= macro["box"][0] + 0.5 and strip["box"][2] >= macro["box"][2] - 0.5]
+        check(bool(found) and all(strip["max_density"] <= limit for strip in found),
+              f"{name} pin edge capped at {limit:g}% density")
+
+    print("pins")
+    ports = facts["ports"]
+    north_limit = macros["u_ifft_buf0"]["box"][0]
+    west_floor = symbol["box"][3]
+    east_span = (macros["u_pfb_bank3"]["box"][3], macros["u_pfb_bank1"]["box"][1])
+    gap = (macros["u_ifft_buf1"]["box"][2], macros["u_pfb_bank2"]["box"][0])
+    misplaced = 0
+    for name in sorted(ports):
+        port = ports[name]
+        side = next((side for pattern, side in PIN_SIDES if re.fullmatch(pattern, re.sub(r"\[\d+\]$", "", name))), None)
+        middle = (port["box"][0] + port["box"][2]) / 2
+        height = (port["box"][1] + port["box"][3]) / 2
+        placed = port["side"] == side
+        if side == "west":
+            placed = placed and height > west_floor
+        if side == "east":
+            placed = placed and east_span[0] < height < east_span[1]
+        if side == "north":
+            placed = placed and middle < north_limit
+        if side == "south":
+            placed = placed and gap[0] < middle < gap[1]
+        layer_index = LAYERS.index(port["layer"]) if port["layer"] in LAYERS else len(LAYERS)
+        if not placed or layer_index > LAYERS.index(settings["MAX_ROUTING_LAYER"]):
+            misplaced += 1
+            check(False, f"{name} on the {port['side']} edge at ({middle:.1f}, {height:.1f}) on {port['layer']} (planned {side})")
+    check(misplaced == 0 and len(ports) > 0, f"{len(ports) - misplaced} of {len(ports)} signal pins on their planned edges and layers")
+
+    print("routing layers")
+    top = LAYERS.index(settings["MAX_ROUTING_LAYER"])
+    above = [layer for layer in facts["signal_wire_layers"] if layer not in LAYERS[:top + 1]]
+    check(not above, f"no signal wire above {settings['MAX_ROUTING_LAYER']} {above}")
+    check(CHIP_SUPPLY_LAYER not in facts["supply_wire_layers"],
+          f"supply wires on {', '.join(facts['supply_wire_layers'])}, none on {CHIP_SUPPLY_LAYER}")
+    check(facts["supply_pin_layers"] == [TARGET_TOP_SUPPLY_LAYER],
+          f"supply pins on {', '.join(facts['supply_pin_layers'])}")
+
+    print("scan chains")
+    chains = facts["chains"]
+    planned = int(settings["SCAN_CORE_CHAINS"]) + int(settings["SCAN_APB_CHAINS"])
+    check(len(chains) == planned, f"{len(chains)} chains, {planned} planned")
+    check(not facts["plain_flops"], f"every flip-flop a scan flop {facts['plain_flops'][:3]}")
+    check(facts["unstitched_count"] == 0,
+          f"{facts['unstitched_count']} of {facts['scan_flops']} scan flops outside a chain {facts['unstitched_flops'][:3]}")
+    core_lengths = []
+    for index, chain in enumerate(chains):
+        domain = "clk" if index < int(settings["SCAN_CORE_CHAINS"]) else "pclk"
+        ends = chain["scan_out"] == [f"scan_out[{index}]"]
+        check(chain["length"] > 0 and ends,
+              f"chain {index}: {chain['length']} flops from {chain['scan_in']} to {', '.join(chain['scan_out']) or 'nothing'}")
+        check(chain["domains"] == [domain], f"chain {index} within {domain} ({', '.join(chain['domains'])})")
+        check(chain.get("inversions", 0) % 2 == 0, f"chain {index} passes {chain.get('inversions', 0)} inverters")
+        check(chain["last"] is None or not re.search(r"\.stage1\$", chain["last"]),
+              f"chain {index} ends on {chain['last']}, not a synchronizer's first stage")
+        if domain == "clk":
+            core_lengths.append(chain["length"])
+    if core_lengths:
+        check(max(core_lengths) - min(core_lengths) <= 1,
+              f"core chains balanced ({min(core_lengths)} to {max(core_lengths)} flops)")
+    return result.misses
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Hold the placed design to the floorplan and scan targets.")
+    parser.add_argument("design", nargs="?", default=os.path.join(ROOT, "build", "flow", "a", "3_place.odb"),
+                        help="placed database, facts file, or a folder with facts.json and settings.mk")
+    parser.add_argument("--settings", default=os.path.join(ROOT, "flow", "settings.mk"))
+    parser.add_argument("--write-facts", help="keep the facts read from the database in this file")
+    parser.add_argument("--expect-fail", action="store_true",
+                        help="pass only if the design is rejected, for a case with planted faults")
+    parser.add_argument("--dump", nargs=2, help=argparse.SUPPRESS)
+    args = parser.parse_args()
+
+    if args.dump:
+        dump_facts(*args.dump)
+        return 0
+
+    design = args.design
+    settings_path = args.settings
+    if os.path.isdir(design):
+        if os.path.exists(os.path.join(design, "facts.json")):
+            if os.path.exists(os.path.join(design, "settings.mk")):
+                settings_path = os.path.join(design, "settings.mk")
+            design = os.path.join(design, "facts.json")
+        else:
+            design = os.path.join(design, "3_place.odb")
+    if not os.path.exists(design) or not os.path.exists(settings_path):
+        print(f"check_floorplan: missing {design if not os.path.exists(design) else settings_path}")
+        return 2
+
+    # Read the database through OpenROAD's Python
+    if design.endswith(".odb"):
+        print(f"reading {design}")
+        facts_path = args.write_facts or tempfile.mkstemp(suffix=".json")[1]
+        command = ["openroad", "-python", "-exit", os.path.abspath(__file__), "--dump", design, facts_path]
+        run = subprocess.run(command, capture_output=True, text=True, timeout=900)
+        if run.returncode != 0:
+            print(run.stdout[-2000:] + run.stderr[-2000:])
+            print("check_floorplan: could not read the database")
+            return 2
+        design = facts_path
+
+    with open(design) as handle:
+        facts = json.load(handle)
+    settings = read_settings(settings_path)
+    print(f"checking {facts.get('database', design)} against {os.path.relpath(settings_path, ROOT)}")
+    misses = run_checks(facts, settings)
+    print(f"floorplan check: {misses} miss{'es' if misses != 1 else ''}")
+    if args.expect_fail:
+        print("floorplan check: rejected as expected" if misses else "floorplan check: accepted a case that must fail")
+        return 0 if misses else 1
+    return 1 if misses else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
