@@ -486,6 +486,23 @@ rewired by the flow. Clock gates are sg13g2_slgcp_1 behind ``mctx_clock_gate``,
 with the test enable on scan_en, on the register banks that APB writes, the
 carrier sample file and the IFFT datapath.
 
+Size and floorplan
+------------------
+
+The sizing parameter is the number of MAC lanes. The four single-port
+delay-line banks allow four accesses a cycle, which is exactly what two lanes
+of read-modify-write partial sums need, so the memory set fixes the lanes at 2
+and the taps at 10. The first synthesis of the full RTL gave 28,355 logic
+cells (without ABC buffers and ties) with 3,788 flip-flops, 11% under the
+planned 32,000. The multipliers of the IFFT butterfly and the two MAC lanes
+are most of the logic, and the carrier sample file is the largest register
+bank.
+
+The outline follows from that netlist: a 4:1 core of 2,647.2 x 661.5 um at
+54% starting utilization, macros included. The Lacewing-MCTX floorplan
+document gives the macro rows, pins, keep-outs, power grid and clock tree,
+with the SRAM clock lead derived from the Liberty tables at both corners.
+
 Constants
 ---------
 

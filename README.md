@@ -12,24 +12,30 @@ antenna.
 
 ## Status
 
-The design is not signed off. The table gives the targets of the
+The design is not signed off. The RTL passes its testbench, and the block is
+synthesized and placed on its floorplan; clock tree, routing and the full
+sign-off run are the next work. The table gives the targets of the
 specification against the latest measured results.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup WNS, slow corner, placed | >= -0.355 ns (trial goal) | not yet run | |
-| setup WNS, slow corner, signed off | >= 0 ns at 7.10 ns | not yet run | |
-| hold, both corners | >= 0 ns, 40 ps uncertainty | not yet run | |
-| max transition | 1.2 ns | not yet run | |
-| static IR drop | 3% per rail | not yet run | |
-| output interval, 16 carriers | exactly 11 cycles | not yet run | |
-| cells (logic, no buffers) | about 32,000 planned | not yet run | |
+| output interval, 16 carriers | exactly 11 cycles | 11 to 11 cycles, 16 carriers | testbench workload run |
+| testbench, coverage, mutants | all runs pass, 90% lines and branches, 26 of 30 and 14 of 20 | 7 of 7 runs, coverage passed, 27 of 30 and 20 of 20 | `make bench` |
+| cells (logic, no buffers or ties) | about 32,000 planned, at most 64,000 | 28,355 | synthesis, run 8 in `runs/runs.rst` |
+| starting utilization | 54% in a 4:1 outline | 54.0% (core 2,647.2 x 661.5 um) | floorplan, run 8 |
+| setup WNS, slow corner, placed | >= -0.355 ns (trial goal) | -0.269 ns with global-route parasitics | run 8 |
+| setup WNS, slow corner, signed off | >= 0 ns at 7.10 ns | not yet measured | |
+| hold, both corners | >= 0 ns, 40 ps uncertainty | not yet measured (no clock tree) | |
+| max transition | 1.2 ns | not yet measured | |
+| static IR drop | 3% per rail | not yet measured | |
 
 ## Documents
 
 - `doc/spec.rst`: the specification, with the frame timeline, arithmetic and schedules.
 - `doc/interface.rst`: ports, registers and what is seen at them.
 - `doc/design_review.rst`: review findings and the tests that cover them.
+- `doc/floorplan.rst`: outline, macro rows, pins, power grid, clock tree and scan.
+- `doc/model.rst`, `doc/verification.rst`, `doc/dft.rst`: the reference model, the testbench and the test checks.
 - `runs/`: the table of runs and a record of each run that decided something.
 
 ## Tools
