@@ -180,3 +180,99 @@ Cases from the second reading
      - minor
      - The exact sum of every enabled carrier on the bin, saturated once to 16 bits.
      - Hops run with three and sixteen carriers on one bin.
+
+Review of the specification
+---------------------------
+
+The specification, the interface and the floorplan were reviewed again
+against the requirements alone, once they replaced the plan. The rows below
+are the faults that review could show, with the change that followed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - N1
+     - With the IFFT word read at slot cycle 0, the first MAC of an odd slot has
+       no time for its product. Moving each pair a whole slot later breaks the
+       slot-parity rule and gives 112 bank meetings in 80 frames.
+     - serious
+     - The MACs run 4 edges after the slot start (one more in even slots). A shift
+       of every slot by the same offset keeps the schedule free of meetings. The
+       specification now gives the offset (Lanes and slots).
+     - Bank-port assertion in ``mctx_pfb`` in every testbench run; filter-bank
+       unit test.
+   * - N2
+     - With 5% OCV the lower end of the 0.8 ns SRAM clock lead leaves -9 ps of
+       hold at 40 ps uncertainty and -29 ps at 60 ps on the 64x64 write data and
+       bit mask, with a macro branch delay of 0.3 ns.
+     - serious
+     - Aim the macro clock branches at the upper part of the window and read the
+       lead at both corners after the tree.
+     - Clock report script (lead at both corners) and sign-off hold at both
+       corners; open until the routed run.
+   * - N3
+     - A burst word accepted 3 cycles before the strobe misses its write edge,
+       becomes word 0 of the following timeslot, and shifts that carrier by one
+       word in every later timeslot.
+     - serious
+     - The interface now requires the last word of a timeslot to be accepted at
+       least 12 cycles before the strobe. The design is unchanged.
+     - Not covered by a run yet; listed as a weakness.
+   * - N4
+     - The enables were said to load at t_s + 1 and take effect at t_s + 4.
+     - minor
+     - One set of enables for each bank, loaded at t_s + 1 into the incoming
+       bank (specification, Hop remapper and IFFT load).
+     - hops run; remapper unit test.
+   * - N5
+     - A transfer already acknowledged when rst_n asserts ends normally, against
+       the stated PSLVERR.
+     - minor
+     - The specification states that such a transfer ends normally with its data,
+       which is held in registers without reset.
+     - APB unit test with rst_n in each cycle of a transfer.
+   * - N6
+     - The interface and specification disagreed on accesses during the clear
+       pass, and STATUS bit 3 can never be read as 0.
+     - minor
+     - The interface states PSLVERR until the clear pass has ended and that bit 3
+       reads 1 whenever it can be read.
+     - reset_core run (access in the first cycle after each reset).
+   * - N7
+     - After start-up the modulator reads the unwritten half for up to two frames
+       after the enabling strobe, and those samples reach the output.
+     - minor
+     - The start-up procedure in the interface now runs one timeslot with the
+       carrier disabled first.
+     - Documentation only; not covered by a run.
+   * - N8
+     - A sixth word of one carrier blocks every carrier's words for the rest of
+       the timeslot.
+     - minor
+     - Stated in the interface. The design is unchanged.
+     - bursts run (long burst).
+   * - N9
+     - Write data passed straight to the macro could move with an asynchronous
+       reset.
+     - minor
+     - Already excluded: the write data comes only from registers without reset.
+       The specification now says so next to the reset rule.
+     - SRAM input check on the synthesized and placed netlists.
+   * - N10
+     - "Outside the window both are the same bank" and "starts 448 + delta cycles
+       after the strobe" contradicted the edges that the specification gives.
+     - minor
+     - Reworded: the banks agree while the window is open, and symbol 0 starts
+       448 cycles after the strobe and is first sampled at F(m_b).
+     - Documentation only.
+   * - N11
+     - The outcome of a write to a read-only register was not stated.
+     - minor
+     - Stated: ignored, without PSLVERR.
+     - APB unit test; not in a top-level run yet.

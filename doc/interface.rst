@@ -45,8 +45,11 @@ Registers
 ---------
 
 Every register is 32 bits wide and word aligned. Unused bits read 0 and
-ignore writes. An address whose bits 1:0 are not 0 completes with PSLVERR and
-no effect. An address that is not listed completes with PSLVERR and no
+ignore writes. A write to a read-only register or bit is ignored and
+completes without PSLVERR. An address whose bits 1:0 are not 0 completes with
+PSLVERR and no effect. While the core is not running (in reset or in the clear
+pass, edges 0 to 263), every access completes with PSLVERR, so STATUS bit 3
+reads as 1 whenever it can be read. An address that is not listed completes with PSLVERR and no
 effect. apb_prdata is 0 in every pclk cycle except the one in which a read
 completes without PSLVERR.
 
@@ -89,7 +92,10 @@ defined values. To reach a defined state, write configuration bank 1 of every
 carrier, strobe, write bank 0 and all coefficient words, and then reset the
 core with rst_n. Configuration and coefficients survive that reset, the
 carrier state is cleared, and you can then write CARRIER_EN and strobe to
-start the first timeslot.
+start the first timeslot. The modulator reads the old symbol half for up to two
+frames after a strobe, and those frames reach the output, so give that half
+defined bits first: send the carrier's burst, strobe with the carrier still
+disabled, send the next burst, and then write CARRIER_EN and strobe.
 
 Burst input
 -----------
@@ -102,6 +108,13 @@ sixth word waits, with bst_ready low, until the write window opens after the
 next taken strobe, and then becomes word 0 of the following timeslot. Words
 that arrive while the window is closed wait in the same way. bst_ready is low
 while the core is in reset and until F(0).
+
+The last word of a timeslot must be accepted at least 12 cycles before the
+strobe. A word accepted later misses the last write edge before the window
+closes, becomes word 0 of the following timeslot, and every later burst of
+that carrier then lands one word late. One holding register serves all
+carriers, so while a sixth word of one carrier waits for the window, no other
+carrier's word is accepted either, for up to the rest of the timeslot.
 
 Timeslots and hops
 ------------------

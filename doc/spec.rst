@@ -100,9 +100,10 @@ A taken strobe does three things.
 The modulator sweep of sample frame m_b is the boundary sweep. In it, every
 carrier starts the new timeslot at bit 0 with its resampler phase at 65 delta,
 reads the other half of the symbol buffer and uses the other configuration
-bank. The new timeslot starts 448 + delta cycles after the strobe; the 448
-cycles are one frame plus the time that the modulator needs to see the strobe
-before the boundary sweep starts at F(m_b) - 416.
+bank. Symbol 0 of the new timeslot starts 448 cycles after the strobe and is first
+sampled at F(m_b), delta cycles later. The 448 cycles are one frame plus the
+time that the modulator needs to see the strobe before the boundary sweep
+starts at F(m_b) - 416.
 
 The write window opens again at edge W = F(m_b) - 64, which is after the last
 pass of the boundary sweep. At W, every wcnt(c) returns to 0 and the write half
@@ -156,7 +157,7 @@ bin        6       IFFT bin, 0 to 63, of 200 kHz each; bins 32 to 63 are negativ
 
 Reset makes bank 0 the bank in force for the modulator and for the map. Each
 boundary sweep changes the modulator's bank, and each taken strobe changes the
-map's bank at t_s + 4. Outside the write window both are the same bank.
+map's bank at t_s + 4. While the write window is open both are the same bank.
 
 One pass
 ~~~~~~~~
@@ -215,8 +216,9 @@ enables in force in registers. APB writes of a bin field go to the context
 memory and to the map register of that bank. A taken strobe seen at t_s
 toggles the bank select through a port register (t_s), the swap register
 (t_s + 1) and two levels of replicated select registers (t_s + 2, t_s + 3),
-each copy driving at most 8 loads. At t_s + 1 the enables in force are
-loaded from CARRIER_EN.
+each copy driving at most 8 loads. The remapper keeps a set of enables for
+each bank. At t_s + 1 CARRIER_EN is loaded into the set of the incoming bank,
+which comes into force with the select.
 
 The IFFT load of frame n has 64 steps. Step i handles bin
 bin(i) = i div 2 + 32 (i mod 2), so that steps 2j and 2j+1 fill IFFT input
@@ -311,7 +313,10 @@ stays there for its life (in place).
 
 Each touch is a read at the macro at edge R, the add in the next cycle and the
 write at the macro at R + 2 (write-back latency 2). A slot has 10 MACs in 11
-cycles. In even slots the idle cycle is the first, in odd slots the last. The
+cycles. MAC p (0 to 9) of slot g in filter frame m reads at R = F(m) + 11 g +
+4 + p in odd slots and one edge later in even slots. The offset of 4 leaves
+time for the IFFT word, read at slot cycle 0, and its products. Shifting every
+slot by the same offset keeps the schedule free of meetings. In even slots the idle cycle is the first, in odd slots the last. The
 low point's taps are issued in the order 0, 1, 3, 2, 4, 5, 7, 6, 8, 9 when
 a(m) xor (g mod 2) is 0 and 1, 0, 2, 3, 5, 4, 6, 7, 9, 8 otherwise, where a(m)
 is (m div 2) mod 2 for even m and ((m + 1) div 2 + 1) mod 2 for odd m. With
@@ -354,6 +359,8 @@ Resets, clear pass and first output
 through two-flop synchronizers in their own domains, which test_mode
 bypasses. rst_n must stay low for at least 80 ns (4 APB cycles), so that the
 APB side has seen it and dropped its request before the core leaves reset.
+The SRAM write data is driven only from registers without reset, so every
+macro input moves at clock edges alone.
 presetn must stay low for at least 3 APB cycles.
 
 After a core reset the clear pass (edges 0 to 263) zeroes the four delay-line
@@ -390,8 +397,10 @@ starts no new request until it sees the acknowledge low.
 
 The core's reset state is synchronized into the APB domain. While the core is
 in reset, every transfer completes with PSLVERR and no effect, and a transfer
-whose request is up when rst_n asserts also ends with PSLVERR. Such a transfer
-may already have written a memory that the clear pass keeps. An APB reset
+whose request is up when rst_n asserts also ends with PSLVERR, unless the APB
+side has already seen its acknowledge, in which case it ends normally with
+its data. A transfer that ends with PSLVERR may already have written a memory
+that the clear pass keeps. An APB reset
 alone leaves the datapath running on its current configuration.
 
 Unit interfaces
