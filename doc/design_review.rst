@@ -223,7 +223,8 @@ are the faults that review could show, with the change that followed.
      - serious
      - The interface now requires the last word of a timeslot to be accepted at
        least 12 cycles before the strobe. The design is unchanged.
-     - Not covered by a run yet; listed as a weakness.
+     - bursts run (last word accepted 3 cycles before the strobe, then one
+       word late in the next two timeslots).
    * - N4
      - The enables were said to load at t_s + 1 and take effect at t_s + 4.
      - minor
@@ -250,7 +251,9 @@ are the faults that review could show, with the change that followed.
      - minor
      - The start-up procedure in the interface now runs one timeslot with the
        carrier disabled first.
-     - Documentation only; not covered by a run.
+     - bursts run, which starts with the procedure and compares the two
+       frames read from the old half; a model guard refuses enabling at the
+       first strobe after the reset.
    * - N8
      - A sixth word of one carrier blocks every carrier's words for the rest of
        the timeslot.
@@ -275,4 +278,5 @@ are the faults that review could show, with the change that followed.
      - The outcome of a write to a read-only register was not stated.
      - minor
      - Stated: ignored, without PSLVERR.
-     - APB unit test; not in a top-level run yet.
+     - APB unit test; apb run (writes to ID and to the read-only STATUS bits,
+       read back).

@@ -30,7 +30,7 @@ of the repository:
 
 Both report their progress line by line and end with a non-zero exit code on
 any failure. A check that cannot run (an exception, a missing file) counts as
-a failure. Together they take about 15 seconds.
+a failure. Together they take about 12 seconds.
 
 K_OUT (24) is the one constant ``K_OUT`` in ``model/mctx_model.py``. If the
 RTL changes it, change it there and write the cases again.
@@ -48,7 +48,8 @@ file                          contents
 ``model/mctx_model.py``       units of the specification and the edge-stepped
                               block
 ``model/checks.py``           proofs and numeric checks
-``model/guards.py``           case file format and stimulus guards
+``model/guards.py``           case file format, stimulus guards and the
+                              start-up procedure
 ``model/cases.py``            the seven testbench runs
 ``model/run.py``              command line
 ============================  ================================================
@@ -109,6 +110,13 @@ IFFT word pairing                      every second butterfly completes two     
                                        30 gives words (X[p], X[63 - p])
 filter bank against the direct form    1280 samples equal, products rounded     coefficient halves swapped in every word
                                        alike, no saturation
+partial sums at the rails              saturated write-backs in all four        the workload run (none)
+                                       delay-line banks in ``hops`` (215 or
+                                       216 in each)
+carriers on one bin                    three and sixteen carriers on one bin    the workload run (no shared bin)
+                                       in ``hops`` give saturated sums and
+                                       sums that depend on the order of
+                                       saturation
 GMSK phase                             at most 128.7 of 65536 from the ideal    d1 and d2 swapped in the row index
                                        phase, table bound 128.8
 one carrier through the block          99.7 % or more of the power within 150   odd-bin negation off (26 % in bin 41)
@@ -116,7 +124,10 @@ one carrier through the block          99.7 % or more of the power within 150   
                                        63)
 case files                             current, complete and ordered            one event changed, one output sample
                                                                                 removed
-stimulus guards                        every run passes the guards below        four stimuli that ask for a free outcome
+stimulus guards                        every run passes the guards below        five stimuli that ask for a free outcome
+start-up procedure (Lacewing-MCTX      the procedure with no burst before the   carriers enabled at the first strobe after
+interface, Starting up)                core reset is accepted                   the reset, so the old frames read an
+                                                                                unwritten half
 =====================================  =======================================  ===========================================
 
 The table bound of the GMSK check is the largest gap between an entry of G and
@@ -126,12 +137,33 @@ covers.
 Test cases
 ----------
 
-Each run writes ``tests/cases/NAME/stim.hex`` and ``expect.hex``. A stimulus
-line is 128 bits: kind in bits 127:120, epoch in 119:116, edge in 115:88,
-address or carrier in 87:72, data in 71:40 and flags in 39:32. An expected
-line is 64 bits: epoch in 63:60, edge in 59:32, I in 31:16 and Q in 15:0. The
+Each run writes ``tests/cases/NAME/stim.hex`` and ``expect.hex``. The
 testbench reads both with ``$readmemh``. The first line of each file is a
-comment.
+comment. A stimulus line is 128 bits wide:
+
+=========  ================================================================
+bits       field
+=========  ================================================================
+127:120    kind (0x01 write, 0x02 read, 0x03 strobe, 0x04 burst word, 0x05
+           core reset, 0x06 APB reset, 0xFF end)
+119:116    epoch, which steps by one at every core reset
+115:88     edge in the epoch
+87:72      APB address, or the carrier of a burst word
+71:40      write data, expected read data, burst bits, or the reset length
+           (ns for a core reset, pclk cycles for an APB reset)
+39:32      flags
+31:0       for a burst word, bit 31 set when the model accepts the word
+           within the run and bits 27:0 the edge at which it does; 0 otherwise
+=========  ================================================================
+
+For a transfer, flag bit 0 is the expected PSLVERR and flag bit 1 marks a
+read whose data is compared. For an APB reset, flag bit 0 makes presetn fall
+in the cycle in which the slave raises PREADY for the transfer on the bus,
+instead of at the edge of the event. The transfer is then cut and runs again
+after the release, which the model allows only for a read.
+
+An expected line is 64 bits: epoch in 63:60, edge in 59:32, I in 31:16 and Q
+in 15:0.
 
 ===============  ======  ======  ==========================================================
 run              epochs  cycles  contents
@@ -139,25 +171,34 @@ run              epochs  cycles  contents
 ``workload``     2       37330   16 carriers on distinct bins, five random words for every
                                  carrier in every timeslot, new offsets, gains and bins in
                                  the spare bank each timeslot, 8 timeslots
-``hops``         2       37220   strobes at frame cycles 0, 1, 20, 33, 45, 66, 70, 200, 300
+``hops``         3       52499   strobes at frame cycles 0, 1, 20, 33, 45, 66, 70, 200, 300
                                  and 349, a second strobe in a closed window, moves between
                                  low and high and odd and even bins, 2, 3, 8 and 16 carriers
-                                 on one bin with saturating sums, output saturation
-``apb``          2       30367   ID, STATUS with W1C, CARRIER_EN, OUT_GAIN, every CFG word of
-                                 both banks, 50 COEF reads, same-value COEF writes while
-                                 running, PSLVERR for the bank in force, the closed window
-                                 and nine unmapped addresses, strobes before F(0) and in a
-                                 closed window
-``bursts``       2       38375   interleaved, short (3 words), long (6 words), missing, a
-                                 word offered two edges after a strobe, and a long timeslot
-                                 that reads word 1
-``reset_core``   5       39343   three core resets in mid-traffic with transfers in flight,
-                                 a transfer and a burst word in the first cycles after each
-``reset_apb``    2       27617   three APB resets in mid-traffic, transfers right after each
+                                 on one bin with saturating sums, output saturation, then
+                                 after a core reset partial sums at the rails and an enable
+                                 change at t_s + 3
+``apb``          2       31423   ID, STATUS with W1C, writes to ID and to the read-only
+                                 STATUS bits, CARRIER_EN, OUT_GAIN, every CFG word of both
+                                 banks, 50 COEF reads, same-value COEF writes while running,
+                                 PSLVERR for the bank in force, the closed window, nine
+                                 unmapped and nine unaligned addresses, strobes before F(0)
+                                 and in a closed window
+``bursts``       2       42731   the start-up procedure of the interface, interleaved, short
+                                 (3 words), long (6 words), missing, a word offered two
+                                 edges after a strobe, a last word accepted 3 cycles before
+                                 the strobe, and a long timeslot that reads word 1
+``reset_core``   5       41455   three core resets in mid-traffic with transfers in flight,
+                                 a transfer and a burst word in the first cycles after each,
+                                 OUT_GAIN 0x9C6B and 0xE4D7 after the first two
+``reset_apb``    2       30785   three APB resets in mid-traffic, transfers right after each
 ``reset_both``   4       29806   both resets together, twice
 ===============  ======  ======  ==========================================================
 
-Every run starts with the same preparation in epoch 0. It writes
+The cycle count is the last edge of the run counted from the first edge of
+epoch 0, with 15 edges for each core reset. The testbench prints about 20
+more, because it also counts the edges of the power-up reset.
+
+All runs except ``bursts`` start with the same preparation in epoch 0. It writes
 configuration bank 1, sends bursts into symbol half 1, strobes with no carrier
 enabled, loads the 160 coefficient words, writes bank 0 and the bursts of half
 0 once the window opens again, and then resets the core. The reset is needed
@@ -166,6 +207,17 @@ the first sweep on, while bank 0 can only be written after a strobe. Without
 it every later sample would depend on the power-up contents of the context
 memory. Epoch 1 then enables the carriers with CARRIER_EN and a strobe, using
 only contents that were written.
+
+The ``bursts`` run follows the start-up procedure of the interface instead
+(Lacewing-MCTX interface, Starting up). No burst is sent before the core
+reset. In epoch 1 the first bursts go to symbol half 1, a strobe with every
+carrier disabled moves the modulator onto that half, and the next bursts go
+to half 0. The enabling strobe is seen at frame cycle 30, so the load steps
+of that frame from t_s + 4 on and all of the next frame are enabled while the
+modulator still reads half 1. These are the frames that the procedure exists
+to define, and they are compared with the RTL like every other sample. The
+model refuses the same run with the carriers enabled at the first strobe
+after the reset.
 
 The expected output of epoch 0 is zero. It stays zero only if an unwritten
 coefficient times a zero sample is zero, which holds in a two-state
@@ -185,10 +237,14 @@ these rules when you add a run:
   and refuses it when its outcome (PSLVERR, read data, the bank in force, the
   window) could change within that time.
 * CARRIER_EN is written at least 16 cycles away from any strobe. OUT_GAIN is
-  changed only while the output is zero. Coefficients are changed only before
-  any carrier is enabled and otherwise rewritten with the value they hold.
+  changed only while the output is zero. Coefficients are changed only while
+  the filter bank holds zero data (before any carrier is enabled, or after a
+  core reset) and otherwise rewritten with the value they hold.
 * No burst word is accepted or written within 24 cycles before a taken strobe,
-  except words that wait for the next window in any case.
+  except words that wait for the next window in any case. A word of a
+  carrier with fewer than five words in the window may still be accepted
+  late when its first write edge comes at least 3 edges after the strobe,
+  because it then waits for the next window whatever the exact closing edge.
 * A core reset finds no burst word held or offered and no output sample within
   two edges. The transfers that it meets start at most two edges before it, so
   they end with PSLVERR whatever the pclk phase, and any write among them
@@ -225,7 +281,9 @@ What the model leaves out
 The model does not describe the APB crossing cycle by cycle, scan, clock
 gating or test mode, and it writes no bst_ready trace. The cases reach symbol
 index 44 at most, so words 2 to 4 of a timeslot and the bits past 159 are
-modeled but never observed. No partial sum of the filter bank saturates in
-the runs, and a butterfly saturates once, in ``hops``. Power-up contents are
-not modeled. The model marks every memory word that was never written and
-refuses a run in which an enabled carrier or a nonzero sample would use one.
+modeled but never observed. Partial sums of the filter bank saturate only in
+the last epoch of ``hops``, where every tap of positions 0, 1, 2, 29 and 30
+is 32767 and 16 steady tones on even bins drive I and Q to both rails. A
+butterfly saturates once, in ``hops``. Power-up contents are not modeled.
+The model marks every memory word that was never written and refuses a run
+in which an enabled carrier or a nonzero sample would use one.

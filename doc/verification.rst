@@ -187,6 +187,10 @@ Checks
    * - PREADY low in APB reset
      - In every ``pclk`` cycle while ``presetn`` is low, ``apb_pready`` is 0,
        also with a probe transfer pending.
+   * - PREADY and PSLVERR low outside access
+     - From the third ``pclk`` edge on, ``apb_pready`` and ``apb_pslverr`` are
+       0 at every edge that does not end an access phase (bus idle, or the end
+       of a setup phase).
    * - PSLVERR in core reset
      - A transfer ends with PSLVERR when ``rst_n`` fell during it more than three
        ``pclk`` cycles before its end. A transfer that met no core reset ends
@@ -263,31 +267,31 @@ directly.
      - 1
      - 0
      - 3,341
-     - 89,612
+     - 100,711
    * - hops
-     - 374
-     - 880
-     - 12
-     - 1
+     - 450
+     - 912
+     - 14
+     - 2
      - 0
-     - 3,331
-     - 89,789
+     - 4,693
+     - 142,213
    * - apb
-     - 398
+     - 412
      - 60
      - 5
      - 1
      - 0
-     - 2,708
-     - 72,035
+     - 2,804
+     - 83,431
    * - bursts
      - 178
-     - 70
-     - 4
+     - 85
+     - 7
      - 1
      - 0
-     - 3,436
-     - 90,693
+     - 3,832
+     - 115,217
    * - reset_core
      - 228
      - 223
@@ -295,7 +299,7 @@ directly.
      - 4
      - 0
      - 3,635
-     - 98,241
+     - 111,780
    * - reset_apb
      - 195
      - 140
@@ -303,7 +307,7 @@ directly.
      - 1
      - 4
      - 2,746
-     - 72,988
+     - 82,851
    * - reset_both
      - 188
      - 142
@@ -311,13 +315,15 @@ directly.
      - 3
      - 2
      - 2,603
-     - 70,629
+     - 80,201
 
 The workload run gives ``sample_interval_max_cycles`` 11,
 ``sample_interval_min_cycles`` 11 and ``active_carriers`` 16. The seven runs
-take about 3 s of simulation together. They also pass from random start values,
-built with ``--x-initial unique`` and run with ``+verilator+rand+reset+2``
-(seeds 1 to 8) and with ``+verilator+rand+reset+1`` (all ones).
+take about 5 s of simulation together. One word of ``bursts`` still waits at
+the end of the run, as the model expects. The runs from random start values
+(``--x-initial unique`` with ``+verilator+rand+reset+2``, seeds 1 to 8, and
+``+verilator+rand+reset+1``) were last made before the cases of the review of
+the specification were added and have not been repeated since.
 
 Each check was seen to fail on a bad input before it was trusted. The bad
 inputs were a stand-in top level with planted faults, edited copies of the case
@@ -349,6 +355,10 @@ files and edited copies of the RTL.
      - PREADY forced high while ``presetn`` is low, and the second stage of the
        APB reset synchronizer without its reset (a sign-off mutant, seen in
        reset_apb at the APB reset with flag bit 0)
+   * - PREADY and PSLVERR low outside access
+     - The abort term of ``mctx_apb`` with its request input inverted, which
+       raises PREADY and PSLVERR on an idle bus while the core is in reset (a
+       sign-off mutant of the second draw, seen at the core resets of reset_both)
    * - PSLVERR in core reset
      - Register access without PSLVERR in reset, and before F(0) in the RTL
    * - APB outcomes, probes
@@ -365,8 +375,9 @@ files and edited copies of the RTL.
 Cases from the design review
 ----------------------------
 
-The rows C2 to C5 of the design review each have a directed case. Row C1 is
-covered by the structure of the SRAM wrappers and is not a testbench case.
+The rows C2 to C5 and N3, N7 and N11 of the design review each have a
+directed case. Row C1 is covered by the structure of the SRAM wrappers and is
+not a testbench case.
 
 .. list-table::
    :header-rows: 1
@@ -403,16 +414,97 @@ covered by the structure of the SRAM wrappers and is not a testbench case.
      - Carriers 2, 3 and 4 share bin 40, and all 16 carriers share bins 9 and
        32. A model check counts the I and Q sums of these loads that saturate,
        and those for which saturating after each addition would give another
-       value. With three carriers, 19 sums saturate and 9 depend on the order
-       over 20 loads. With sixteen, the counts are 22 and 22 over 12 loads.
+       value. With three carriers, 28 sums saturate and 9 depend on the order
+       over 28 loads. With sixteen, the counts are 22 and 22 over 12 loads.
      - pass
+   * - N3
+     - bursts
+     - The fifth word of carrier 9 is accepted 3 cycles before a strobe seen at
+       frame cycle 22, whose next write edge is 5 edges after the strobe. The
+       word waits and becomes word 0 of the following timeslot. The next burst
+       of carrier 9 then fills words 1 to 4, its fifth word waits for the
+       window after that, and the last timeslot shows it as word 0 and the
+       first word of the burst after it as word 1.
+     - pass
+   * - N7
+     - bursts
+     - The run starts with the procedure of the interface. No burst is sent
+       before the core reset. After it, the first bursts go to half 1, a strobe
+       is taken with every carrier disabled, the next bursts go to half 0, and
+       CARRIER_EN is written before a strobe at frame cycle 30. That frame from
+       t_s + 4 on and the next one carry the enabled carriers from half 1, and
+       every sample of both matches the model.
+     - pass
+   * - N11
+     - apb
+     - A write of 0xFFFFFFFF to ID and a write of 0xFFFFFFFB to STATUS, with bit
+       2 set, end without PSLVERR. The reads that follow return the ID value
+       and the same STATUS value, so bit 2 stays set until a write of 0x4
+       clears it.
+     - pass
+
+Each of these cases fails on a bad input. Case files written with the write
+window closing five edges late (the late word then lands in its own
+timeslot) give 1,720 sample mismatches in ``bursts``. Case files that expect
+PSLVERR for the ID write and a cleared bit 2 after the STATUS write give two
+APB mismatches in ``apb``. The model refuses the N7 stimulus with the carriers
+enabled at the first strobe after the reset, because the frames before the
+boundary would then read an unwritten half.
 
 Mutants
 -------
 
-The sign-off mutant check was run with ``-j 6``. With the default draw, 27 of
-30 mutants over all modules and 20 of 20 in control logic are caught or
-proved equivalent. The three survivors change nothing at the ports.
+The sign-off mutant check was run with ``-j 4`` on the default draw and on
+the second draw (``--seed 2``). The bar is 26 of 30 mutants over all modules
+and 14 of 20 in control logic, counting those proved equivalent as caught.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Draw
+     - All modules
+     - Control logic
+     - Verdict
+   * - default, before these cases
+     - 27 of 30
+     - 20 of 20
+     - pass
+   * - default, now
+     - 27 of 30
+     - 20 of 20
+     - pass
+   * - second, before these cases
+     - 24 of 30
+     - 14 of 20
+     - fail
+   * - second, now
+     - 27 of 30
+     - 16 of 20
+     - pass
+
+Five survivors of the second draw can be seen at the ports and now have a
+test:
+
+* An unaligned address taken as aligned (``u_regs.aligned`` stuck at 1). The
+  ``apb`` run reads five unaligned addresses and writes unaligned OUT_GAIN,
+  CFG and COEF addresses. Each access must end with PSLVERR and no effect.
+* The top digit 2 of the output multiply (``u_output.pick[4]`` stuck at 0).
+  The second and third epochs of ``reset_core`` run with OUT_GAIN 0x9C6B and
+  0xE4D7, whose top two bits are 2 and 3.
+* The abort of ``mctx_apb`` with its request input inverted. It raises PREADY
+  and PSLVERR on an idle bus while the core is in reset, which fails the new
+  check of PREADY and PSLVERR outside an access phase.
+* The enables of the bank in force reloaded in every cycle (``strobe_take``
+  stuck at 1 for ``enable_bank``). The last epoch of ``hops`` drops carrier 5
+  with a strobe seen at frame cycle 28, so that the load step at t_s + 3 takes
+  its bin 14 while the old enables are still in force.
+* Partial-sum saturation in the write data of ``u_pfb_bank2``. The last epoch
+  of ``hops`` sets every tap of positions 0, 1, 2, 29 and 30 to 32767 and runs
+  16 steady tones on even bins. In that epoch 948 partial sums saturate, with
+  about 215 write-backs in each bank and I and Q at both rails.
+
+The survivors that remain change nothing at the ports.
 
 .. list-table::
    :header-rows: 1
@@ -420,27 +512,48 @@ proved equivalent. The three survivors change nothing at the ports.
 
    * - Survivor
      - Why no port shows it
-   * - ``u_regs.u_req_sync.q`` without reset
+   * - ``u_regs.u_req_sync.q`` without reset (default draw)
      - The flop differs from its reset value only up to the first ``clk``
        edge after ``rst_n`` falls. Every flop that reads it is held in reset
        then, except the copy of the request payload, which the next request
        overwrites before it is used. ``rst_n`` is low for at least 80 ns, so
        the difference is gone before the release.
    * - Bit 3 of the carrier number stuck at 1 in the compare of sample file
-       entry 14
+       entry 14 (default draw)
      - Carrier 6 then also writes entry 14 (bank 0, carrier 14). Carrier 14
        writes that entry 176 cycles later in the same sweep, and the IFFT load
        reads bank 0 only after the sweep has ended.
-   * - ``bank_req`` of the filter bank banks always 1
+   * - ``bank_req`` of the filter bank banks always 1 (default draw)
      - Idle cycles become reads. The lane uses the read register only in the
        cycle after its own read, and a read does not change the memory.
-
-A second draw (``--seed 2``) catches 24 of 30 over all modules (one proved
-equivalent) and 14 of 20 in control logic, so it fails the bar for all
-modules. Its survivors were not given new tests. Among them are an unaligned
-address decoded as aligned, the APB-side abort with its request input
-inverted, partial-sum saturation in the filter bank, which no run reaches,
-and the top gain digit 2 in the output multiply.
+   * - ``u_apb.u_apb_reset.stage1`` without reset (second draw)
+     - The first stage always loads 1, so without its reset the APB side
+       leaves reset one ``pclk`` edge after ``presetn`` rises instead of two.
+       The interface gives no cycle count for that release.
+   * - ``u_regs.u_req_sync.stage1`` without reset (second draw)
+     - As for ``q`` above. The stage is cleared by the first ``clk`` edge in
+       reset, long before the release.
+   * - ``u_ifft.u_first_gate`` enable stuck at 1 (second draw)
+     - ``first_bin`` then loads in every cycle. It is read only at the odd
+       load step that follows its even step by one cycle, when it still holds
+       the value of that even step.
+   * - ``clear_addr[7:6] == 0`` stuck at 1 in ``u_ifft.clear_write`` (second
+       draw)
+     - The clear pass writes zeros to the IFFT buffers 256 times instead of
+       64, at the same addresses. The buffers are not used before F(0).
+   * - ``u_ifft.u_ifft_buf0.men_q`` stuck at 1 (second draw)
+     - The macro is enabled in idle cycles with neither read nor write, which
+       changes no memory word and no read data.
+   * - The result phase inverted in the reload of ``u_output.acc_q`` (second
+       draw)
+     - The accumulator is reloaded with 2048 at slot cycles 8 and 9 instead
+       of 7. The result is taken at 7 and the first step comes at 10, so every
+       released result is the same. Only the first result after a reset
+       differs, and it is never released.
+   * - ``u_regs.xfer_ack`` without reset (second draw)
+     - The flop clears at the first ``clk`` edge in reset, because the request
+       synchronizer is reset. The APB side sees the acknowledge only through a
+       synchronizer that the core reset holds in reset.
 
 What is not checked
 -------------------
@@ -453,8 +566,7 @@ What is not checked
   are written so that their outcomes do not depend on it, and no other offset is
   run.
 * The value of PRDATA in a completing read is compared only where the case
-  marks the read (flag bit 1) and for ID probes. PREADY outside an access phase
-  is not checked.
+  marks the read (flag bit 1) and for ID probes.
 * ``iq_i`` and ``iq_q`` are not checked before the first sample of an epoch.
 * ``bst_ready`` is compared with the model only through the acceptance edges.
   A cycle in which it is high while ``bst_valid`` is low is not judged.

@@ -7,7 +7,7 @@ import numpy as np
 import tables
 from mctx_model import (APB_BOUND, APB_READ, APB_RESET, APB_WRITE, AT_RESPONSE, BURST, CORE_RESET,
                         END, F0, FRAME, K_OUT, RESPONSE_RELEASE, SLOT, STROBE, Block, CaseError,
-                        Event, Strobe, cfg_address, coef_address, frame_start)
+                        Event, Strobe, cfg_address, coef_address, frame_start, load_bin, load_edge)
 
 ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
@@ -184,6 +184,28 @@ def prologue(run, carriers, configs, words_half1, words_half0):
     run.core_reset(quiet_edge(run.apb_next + 8))
 
 
+def startup(run, carriers, configs, words_first, words_second):
+    """Start-up procedure of the interface, with no burst before the core reset.
+
+    The symbol buffer is first written after the reset. A strobe with every
+    carrier disabled moves the modulator onto the half of the first burst,
+    so the frames that it still reads after the enabling strobe are defined."""
+    for carrier in carriers:
+        run.write_config(carrier, 1, configs[1][carrier])
+    first = run.strobe(run.apb_next + 8)
+    for word, value in enumerate(tables.coef_words()):
+        run.apb_write(coef_address(word), value)
+    for carrier in carriers:
+        run.write_config(carrier, 0, configs[0][carrier], edge=first.window_open + 4)
+    run.core_reset(quiet_edge(run.apb_next + 8))
+
+    ready = run.bursts(F0 + 8, run.interleave(words_first))
+    idle = run.strobe(ready + 8)
+    ready = run.bursts(idle.window_open + 8, run.interleave(words_second))
+    run.apb_next = max(run.apb_next, ready)
+    return idle
+
+
 def start_traffic(run, carrier_en, out_gain, phase):
     run.apb_write(0x00C, out_gain, F0 + 16)
     run.apb_write(0x008, carrier_en)
@@ -276,6 +298,34 @@ def hops():
         # Send a second strobe into the closed window once
         if index == 1:
             run.strobe(strobe.seen + 150)
+
+    # Set every tap of positions 0, 1, 2, 29 and 30 to 32767 so that their
+    # partial sums reach the rails, which the core reset allows while the
+    # output is 0
+    run.core_reset(quiet_edge(strobe.seen + 3000))
+    for g in (0, 1, 2, 29, 30):
+        for j in range(5):
+            run.apb_write(coef_address(5 * g + j), 0x7FFF7FFF, F0 + 16)
+
+    # Make every carrier a steady tone at full gain on an even bin
+    # All-ones bursts keep d at 0, so the phase turns by 16384 x 22880 / 33792
+    # units a frame, and an offset of -11093 takes that back. Even bins give
+    # both lanes the same sums, and these positions drive I and Q to both rails.
+    tone = 0xFFFFFFFF
+    even = [0, 2, 4, 6, 8, 14, 12, 10, 16, 18, 20, 22, 24, 26, 28, 30]
+    for carrier in carriers:
+        run.write_config(carrier, 1, (-11093, 65535, even[carrier]))
+    run.bursts(F0 + 8, [(carrier, tone) for carrier in carriers])
+    strobe = start_traffic(run, 0xFFFF, 0x1000, 120)
+    ready = run.bursts(strobe.window_open + 8, [(carrier, tone) for carrier in carriers])
+    for carrier in carriers:
+        run.apb_write(cfg_address(carrier, 0, 0), (65535 << 16) | (-11093 & 0xFFFF), strobe.window_open + 4)
+
+    # Drop carrier 5 with a strobe whose load step at t_s + 3 takes its bin
+    # Step 28 loads bin 14 at frame cycle 31, so the strobe is seen at cycle 28.
+    assert even[5] == load_bin(28) == 14
+    run.apb_write(0x008, 0xFFFF & ~(1 << 5), max(ready + 24, strobe.window_open + 2000))
+    strobe = next_strobe(run, strobe, ready, load_edge(28) - 3, 8000)
     run.end(strobe.seen + 3000)
     return run
 
@@ -293,6 +343,10 @@ def apb():
     # Registers after reset
     run.apb_read(0x000, F0 + 16, note="ID")
     run.apb_read(0x004, note="STATUS with the dropped strobe")
+    run.apb_write(0x000, 0xFFFFFFFF, note="ID is read-only")
+    run.apb_read(0x000, note="ID unchanged")
+    run.apb_write(0x004, 0xFFFFFFFB, note="read-only STATUS bits, bit 2 left")
+    run.apb_read(0x004, note="STATUS unchanged")
     run.apb_write(0x004, 0x4, note="clear STATUS bit 2")
     run.apb_read(0x004, note="STATUS")
     run.apb_read(0x00C, note="OUT_GAIN reset value")
@@ -307,6 +361,17 @@ def apb():
         run.apb_read(address, note="unmapped")
     for address in (0x014, 0x300, 0x800):
         run.apb_write(address, 0x12345678, note="unmapped")
+
+    # Unaligned addresses of listed registers and memory words
+    # Taken as aligned, the OUT_GAIN write would silence the output and the
+    # CFG and COEF writes would change words that are read back below.
+    for address in (0x001, 0x006, 0x00B, 0x10D, 0x402):
+        run.apb_read(address, note="unaligned")
+    run.apb_write(0x00E, 0, note="unaligned OUT_GAIN")
+    run.apb_write(cfg_address(9, 1, 0) + 1, 0x5A5A5A5A, note="unaligned CFG_LO")
+    run.apb_write(cfg_address(9, 1, 1) + 3, 0x15, note="unaligned CFG_HI")
+    run.apb_write(coef_address(81) + 2, 0x7FFF7FFF, note="unaligned COEF")
+    run.apb_read(coef_address(81))
 
     # Bank 0 is in force
     run.apb_write(cfg_address(3, 0, 0), 0x11112222, note="bank in force")
@@ -361,11 +426,13 @@ def bursts():
     run = Run("bursts", 4)
     carriers = [0, 3, 6, 9]
     configs = {bank: run.random_config(carriers, run.distinct_bins(4), (20000, 50000)) for bank in (0, 1)}
-    prologue(run, carriers, configs, run.random_words(carriers), run.random_words(carriers))
+    startup(run, carriers, configs, run.random_words(carriers), run.random_words(carriers))
 
     # A gain whose lowest digit is 3 makes the output multiply use three
     # times the sample in its first step
-    strobe = start_traffic(run, 0x0249, 0x36E7, 100)
+    # The strobe at frame cycle 30 leaves most of its own frame and all of the
+    # next on the old half, which the first bursts have written.
+    strobe = start_traffic(run, 0x0249, 0x36E7, 30)
 
     # Interleave a full and a short burst, then a long burst with its sixth
     # word last, and leave carrier 6 out. The sixth word holds the register
@@ -393,6 +460,22 @@ def bursts():
     # It must wait for the window. Written at once, it would land in word 1
     # of the half that the next timeslot reads.
     run.bursts(strobe.seen + 2, [(0, int(run.rng.integers(0, 1 << 32, dtype=np.uint64)))])
+
+    # Accept the fifth word of carrier 9 three cycles before the strobe
+    # At frame cycle 22 the next write edge is 5 edges after the strobe, so
+    # the word waits and becomes word 0 of the following timeslot.
+    late = run.random_words([9])[9]
+    ready = run.bursts(strobe.window_open + 8, [(9, value) for value in late[:4]])
+    late_strobe = edge_at_phase(max(ready, strobe.seen + 1500, run.apb_next + 24), 22)
+    run.bursts(late_strobe - 3, [(9, late[4])])
+    strobe = run.strobe(late_strobe)
+
+    # Send the next burst of carrier 9, which lands one word late
+    # Its fifth word waits for the next window and holds every carrier back.
+    shifted = run.random_words([9])[9]
+    ready = run.bursts(strobe.window_open + 8, [(9, value) for value in shifted])
+    strobe = next_strobe(run, strobe, ready, 150, 1500)
+    run.bursts(strobe.window_open + 8, [(9, value) for value in run.random_words([9])[9]])
 
     # A long timeslot reads word 1 of every carrier
     run.end(strobe.seen + 23000)
@@ -449,7 +532,9 @@ def reset_core():
             run.apb_next = max(run.apb_next, ready + 24)
 
         # Carriers stay off until enabled again
-        strobe = start_traffic(run, mask, 0x4000, phase)
+        # The gains 0x9C6B and 0xE4D7 give the last step of the output
+        # multiply the digits 2 and 3.
+        strobe = start_traffic(run, mask, (0x9C6B, 0xE4D7, 0x4000)[round_number], phase)
         strobe = traffic(run, strobe, carriers, 1, [phase + 50])
     run.end(strobe.seen + 2500)
     return run
@@ -541,5 +626,5 @@ def write_all(report=print):
         taken = sum(1 for item in block.strobes if item[2])
         dropped = len(block.strobes) - taken
         report(f"  {run.name}: {len(lines) - 1} events, {len(expect) - 1} samples "
-               f"({nonzero} nonzero, {saturated} saturated), {cycles} cycles, {run.epoch + 1} epochs, "
-               f"strobes {taken} taken and {dropped} dropped")
+               f"({nonzero} nonzero, {saturated} saturated), {block.pfb.saturated} partial sums saturated, "
+               f"{cycles} cycles, {run.epoch + 1} epochs, strobes {taken} taken and {dropped} dropped")

@@ -341,6 +341,27 @@ def collision_sums_workload():
     return collision_sums(cases.workload)
 
 
+# Partial sums at the rails
+
+def rail_writes(builder):
+    """Saturated partial sums written back to each filter-bank bank in a run."""
+    _, _, block, _ = builder().generate()
+    counts = block.pfb.rail_writes
+    message = f"saturated write-backs by bank {counts}, {block.pfb.saturated} saturated touches"
+    expect(all(counts), message)
+    return message
+
+
+def rail_writes_hops():
+    import cases
+    return rail_writes(cases.hops)
+
+
+def rail_writes_workload():
+    import cases
+    return rail_writes(cases.workload)
+
+
 # Tables and prototype
 
 def package_current(path=ROOT / "rtl" / "mctx_tables_pkg.sv"):
@@ -405,4 +426,6 @@ CHECKS = [
     ("one carrier through the block, odd-bin negation off", carriers_in_bins_without_negation, False),
     ("carriers on one bin in the hops run", collision_sums_hops, True),
     ("carriers on one bin in the workload run", collision_sums_workload, False),
+    ("partial sums at the rails in the hops run", rail_writes_hops, True),
+    ("partial sums at the rails in the workload run", rail_writes_workload, False),
 ]

@@ -1,9 +1,10 @@
 # Case file and stimulus guards
 
 import cases
+import tables
 from checks import Failure, expect
 from mctx_model import (APB_RESET, BURST, CORE_RESET, END, F0, K_OUT, SLOT, STROBE, CaseError,
-                        cfg_address)
+                        cfg_address, coef_address)
 
 KINDS = {0x01, 0x02, 0x03, 0x04, 0x05, 0x06, 0xFF}
 
@@ -165,6 +166,37 @@ def guard_write_cut_at_response():
     return accepted(run)
 
 
+def guard_enable_on_unwritten_half():
+    run = cases.Run("guard", 4)
+    carriers = [0, 3]
+    configs = {bank: run.random_config(carriers, [5, 40]) for bank in (0, 1)}
+    for carrier in carriers:
+        run.write_config(carrier, 1, configs[1][carrier])
+    first = run.strobe(run.apb_next + 8)
+    for word, value in enumerate(tables.coef_words()):
+        run.apb_write(coef_address(word), value)
+    for carrier in carriers:
+        run.write_config(carrier, 0, configs[0][carrier], edge=first.window_open + 4)
+    run.core_reset(quiet(run.apb_next + 8))
+
+    # Enable at the first strobe, which leaves half 0 unwritten for the old frames
+    ready = run.bursts(F0 + 8, run.interleave(run.random_words(carriers)))
+    run.apb_next = max(run.apb_next, ready)
+    strobe = cases.start_traffic(run, 0x0009, 0x1000, 100)
+    run.end(strobe.seen + 2000)
+    return accepted(run)
+
+
+def startup_procedure():
+    run = cases.Run("guard", 4)
+    carriers = [0, 3]
+    configs = {bank: run.random_config(carriers, [5, 40]) for bank in (0, 1)}
+    cases.startup(run, carriers, configs, run.random_words(carriers), run.random_words(carriers))
+    strobe = cases.start_traffic(run, 0x0009, 0x1000, 100)
+    run.end(strobe.seen + 2000)
+    return accepted(run)
+
+
 def quiet(edge):
     return cases.quiet_edge(edge)
 
@@ -179,4 +211,6 @@ CHECKS = [
     ("case guard, OUT_GAIN change on a live output", guard_gain_on_live_output, False),
     ("case guard, transfer open at an APB reset", guard_transfer_at_apb_reset, False),
     ("case guard, write cut by an APB reset at its response", guard_write_cut_at_response, False),
+    ("case guard, start-up procedure of the interface", startup_procedure, True),
+    ("case guard, carriers enabled on an unwritten half", guard_enable_on_unwritten_half, False),
 ]

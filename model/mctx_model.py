@@ -69,6 +69,14 @@ def load_bin(step):
 STEP_AT_CYCLE = {1 + step + step // 10: step for step in range(64)}
 
 
+def next_write_edge(edge):
+    """First burst write edge after edge."""
+    edge += 1
+    while (edge - F0) % SLOT != 5:
+        edge += 1
+    return edge
+
+
 def bitrev5(value):
     return int(f"{value:05b}"[::-1], 2)
 
@@ -451,6 +459,8 @@ class Ifft:
 class FilterBank:
     def __init__(self):
         self.coef_words = [None] * COEF_WORDS
+        self.saturated = 0
+        self.rail_writes = [0, 0, 0, 0]
         self.reset()
 
     def reset(self):
@@ -489,6 +499,14 @@ class FilterBank:
         previous_q = np.where(base >= 608, 0, self.sums_q[index])
         total_i = np.clip(previous_i + prod_i, -32768, 32767)
         total_q = np.clip(previous_q + prod_q, -32768, 32767)
+        self.saturated += int(np.count_nonzero(total_i != previous_i + prod_i)
+                              + np.count_nonzero(total_q != previous_q + prod_q))
+
+        # Count saturated write-backs by bank
+        clipped = (total_i != previous_i + prod_i) | (total_q != previous_q + prod_q)
+        for offset in np.nonzero(clipped & (base >= 32))[0]:
+            bank, _ = LaneSchedule.location(frame + int(offset) // 32, int(offset) % 32)
+            self.rail_writes[bank] += 1
         self.sums_i[index] = total_i
         self.sums_q[index] = total_q
         return [(int(total_i[q]), int(total_q[q])) for q in range(32)]
@@ -638,7 +656,7 @@ class Block:
 
         if address == 0x000:
             if write:
-                raise CaseError("write to ID has no specified outcome")
+                return 0, 0
             return 0, ID_VALUE
         if address == 0x004:
             if write:
@@ -898,9 +916,13 @@ class Core:
             raise CaseError(f"burst word held or offered at the core reset of epoch {self.epoch}")
 
         # Burst words must not race the closing window
+        # A late word whose first write edge comes three or more edges after
+        # the strobe waits for the next window whatever the exact closing edge.
         for strobe in self.sequencer.taken:
             for accepted, carrier, count in self.burst.accepts:
                 if strobe.seen - 24 <= accepted <= strobe.seen and count < 5:
+                    if next_write_edge(accepted) >= strobe.seen + 3:
+                        continue
                     raise CaseError(f"burst word accepted at edge {accepted} races the strobe at {strobe.seen}")
             for written, carrier, *_ in self.burst.writes:
                 if strobe.seen - 24 <= written <= strobe.seen:
@@ -949,7 +971,7 @@ class Core:
             for sample_edge, zero in self.marks["output_zero"].items():
                 if lo <= sample_edge <= hi + 16 and not zero:
                     raise CaseError(f"OUT_GAIN write {event} meets a nonzero sample")
-        if 0x400 <= address < 0x400 + 4 * COEF_WORDS and write and event.changed:
+        if 0x400 <= address < 0x400 + 4 * COEF_WORDS and write and getattr(event, "changed", False):
             for frame, zero in self.marks["frame_zero"].items():
                 start = frame_start(frame)
                 if start - FRAME <= hi and start + FRAME >= lo and not zero:

@@ -57,6 +57,7 @@ module lacewing_mctx_tb;
         CHECK_READY_RESET,
         CHECK_ACCEPT,
         CHECK_PREADY_RESET,
+        CHECK_PREADY_IDLE,
         CHECK_ERROR_RESET,
         CHECK_APB,
         CHECK_PRDATA,
@@ -239,6 +240,7 @@ module lacewing_mctx_tb;
             CHECK_READY_RESET:  return "bst_ready low to F(0)";
             CHECK_ACCEPT:       return "burst words accepted on time";
             CHECK_PREADY_RESET: return "PREADY low in APB reset";
+            CHECK_PREADY_IDLE:  return "PREADY and PSLVERR low outside access";
             CHECK_ERROR_RESET:  return "PSLVERR in core reset";
             CHECK_APB:          return "APB outcomes";
             CHECK_PRDATA:       return "PRDATA 0 outside reads";
@@ -864,6 +866,15 @@ module lacewing_mctx_tb;
                     fail(CHECK_PRDATA, $sformatf("%s: PRDATA 0x%08x PREADY %b PSLVERR %b outside a completing read",
                                                  position(epoch, edge_num), apb_prdata, apb_pready,
                                                  apb_pslverr));
+            end
+            // Check that only an access phase sees PREADY or PSLVERR
+            if (pclk_edges >= 3 && apb_state != APB_ACCESS) begin
+                if (apb_pready === 1'b0 && apb_pslverr === 1'b0)
+                    pass(CHECK_PREADY_IDLE);
+                else
+                    fail(CHECK_PREADY_IDLE, $sformatf("%s: PREADY %b PSLVERR %b outside an access phase, %s",
+                                                      position(epoch, edge_num), apb_pready, apb_pslverr,
+                                                      bus_state()));
             end
             if (pclk_edges >= 3 && !presetn) begin
                 if (apb_pready === 1'b0)
