@@ -158,43 +158,124 @@ VDD and VSS straps every 150 um, so the IR analysis should feed each
 TopMetal1 strap only at those crossings, which the floorplan stage lists in
 its power_sources.toml report. With straps 75.6 um apart, a Metal1 rail
 reaches a via stack within 37.8 um, and a TopMetal1 strap reaches a chip
-strap within 75 um. The drop has not been analysed at this stage. The
-sign-off IR check holds it to 3% per rail.
+strap within 75 um. The sign-off IR check holds the drop to 3% per rail.
+
+The sign-off configuration lists these crossings as ``power.sources``, 175
+points for each net, so that the block is fed only there. The chip straps
+that run north to south lie parallel to the TopMetal1 straps and are taken
+to feed nothing, which is the pessimistic reading. With the workload run of
+the testbench as the activity, at the typical corner, the routed block
+gives:
+
+=====================  ================
+figure                 value
+=====================  ================
+total power            56.5 mW
+worst drop, VDD        5.4 mV (0.45%)
+worst drop, VSS        1.3 mV (0.10%)
+=====================  ================
 
 Clock tree
 ----------
 
-``clk`` enters in the south pin gap, which lies between the two halves of
-the datapath. The tree should run a buffered trunk east and west along the
-band with taps in each zone and leaf clusters of at most 8 sinks, because the
-Liberty fanout limit of 8 also binds clock nets. ``pclk`` enters on the north
-edge beside the APB pins and feeds a small tree of its own in the west zone.
+``make cts`` builds the trees on the placed database. ``clk`` enters in the
+south pin gap and feeds a buffered trunk that runs east and west along the
+band, with taps in each zone of the datapath. The leaves are clusters of at
+most 8 sinks (``CTS_CLUSTER_SIZE``) within 50 um, because the Liberty fanout
+limit of 8 also binds clock nets, and the root is rebuffered every 100 um
+(``CTS_BUF_DISTANCE``). Each of the 71 clock gates gets a subtree of its own
+behind it. ``pclk`` enters on the north edge beside the APB pins and feeds a
+small tree in the west zone. Its root came out with 16 loads, so the stage
+splits any clock net over the fanout limit into groups of 8 under new
+buffers.
 
-The macro clock pins hang from their own branches and should be clocked 0.8
-to 1.0 ns (slow corner) ahead of their interface registers. The lead comes
-from the macros' input hold, which is not met by a register clock-to-output
-alone.
+===========================================  ==================  ==================
+figure                                       slow                fast
+===========================================  ==================  ==================
+core_clk registers                           3,702               3,702
+core_clk latency, least to most              2.13 to 2.50 ns     1.13 to 1.35 ns
+core_clk mean latency                        2.33 ns             1.21 ns
+apb_clk latency (86 registers)               0.53 to 0.54 ns     0.23 to 0.24 ns
+worst register clock pin slew                0.10 ns
+clock buffers and dummy loads                1,229 and 156
+===========================================  ==================  ==================
+
+Port delays count from the register nearest the mean arrival, so the stage
+sets ``::clock_tree_built`` and reads the constraints again before it
+repairs anything. Every later stage reads them the same way.
+
+Macro clocks
+~~~~~~~~~~~~
+
+The tree builder would put all nine macro clock pins on one macro tree, and
+it ignores ``set_clock_latency`` on pins. The stage therefore takes A_CLK off
+``clk`` before the tree is built and then hangs each macro on a branch of
+its own. A branch starts at a buffer on an early tap of the ungated core tree
+and ends at a driver beside the macro, which keeps the slew at A_CLK near
+0.07 ns whatever cell heads the branch. The tap is chosen to arrive about
+1.1 ns ahead of the macro's own interface registers. Slower head cells
+(``SRAM_CLOCK_SLOWER``) then bring the lead into the window of 0.8 to
+1.0 ns at the slow corner.
+
+The lead is set by the hold time of the macro inputs. The figures below are
+read from the Liberty tables at the slews seen after the tree (clock 0.06 ns
+at slow and 0.03 ns at fast, data 0.15 ns and 0.07 ns), taking the larger
+of rise and fall.
 
 =============================================  ========  ========
 figure                                         slow      fast
 =============================================  ========  ========
-hold of A_ADDR, 64x64 and 256x32               0.85 ns   0.34 ns
-hold of A_DIN and A_BM, 64x64                  1.05 ns   0.41 ns
-hold of A_DIN and A_BM, 256x32                 0.91 ns   0.36 ns
+hold of A_ADDR, both macros                    0.76 ns   0.30 ns
+hold of A_DIN and A_BM, 64x64                  0.94 ns   0.36 ns
+hold of A_DIN and A_BM, 256x32                 0.79 ns   0.31 ns
 scan flip-flop clock to Q                      0.37 ns   0.17 ns
 A_CLK to A_DOUT                                5.13 to   1.88 to
                                                5.29 ns   1.94 ns
 =============================================  ========  ========
 
-The hold figures are the Liberty values at the fastest input and clock
-slews, so they are the smallest that apply. A write data bit of a 64x64
-macro needs a lead of at least 1.05 + 0.06 - 0.37 = 0.74 ns at the slow
-corner with the hold uncertainty of the B stepping, and 0.41 + 0.06 - 0.17 =
-0.30 ns at the fast corner. A lead built from buffer and wire delay shrinks
-to about half at the fast corner, so 0.8 to 1.0 ns at slow gives 0.4 to 0.5
-ns at fast, which meets both. The read path gains the same lead, so a 64x64
-read has 7.10 - 0.21 - 5.29 + 0.8 = 2.4 ns for the capture setup, the wire
-and the 5% derate.
+A write data bit of a 64x64 macro needs a lead of at least 0.94 + 0.06 -
+0.37 = 0.63 ns at the slow corner with the 60 ps hold uncertainty of the B
+stepping, and 0.36 + 0.06 - 0.17 = 0.25 ns at the fast corner. A lead built
+from buffer and wire delay shrinks to about half at the fast corner, so 0.8
+to 1.0 ns at slow gives 0.33 to 0.53 ns at fast, which meets both with room
+for wire. The read path gains the same lead, so a 64x64 read has 7.10 -
+0.21 - 5.29 + 0.8 = 2.4 ns for the capture setup, the wire and the 5%
+derate.
+
+The stage writes the leads it reached to ``reports/4_cts_sram_clocks.txt``.
+
+==========================  ====================  ======================  =========  =========
+macro                       head cell             tap net                 lead slow  lead fast
+==========================  ====================  ======================  =========  =========
+u_symbol_buffer             sg13g2_buf_2          clknet_0_clk            0.93 ns    0.44 ns
+u_ifft_buf0                 sg13g2_buf_2          clknet_1_0_0_clk_regs   0.92 ns    0.49 ns
+u_ifft_buf1                 sg13g2_buf_2          clknet_1_0_1_clk_regs   0.97 ns    0.53 ns
+u_context                   sg13g2_buf_2          clknet_1_1_0_clk        0.92 ns    0.47 ns
+u_pfb_bank0                 sg13g2_buf_2          clknet_0_clk_regs       0.90 ns    0.45 ns
+u_pfb_bank1                 sg13g2_buf_4          clk_regs                0.91 ns    0.36 ns
+u_pfb_bank2                 sg13g2_buf_2          clknet_0_clk_regs       0.88 ns    0.44 ns
+u_pfb_bank3                 sg13g2_buf_4          clk_regs                0.87 ns    0.33 ns
+u_pfb_coef                  sg13g2_dlygate4sd1_1  clknet_1_1_1_clk_regs   0.83 ns    0.45 ns
+==========================  ====================  ======================  =========  =========
+
+Note that the east banks (u_pfb_bank1 and u_pfb_bank3) lie about 1.1 mm
+from the trunk root, so they hang from the root net of the register tree
+itself, and their fast lead is the smallest.
+
+Repair after the tree
+~~~~~~~~~~~~~~~~~~~~~
+
+The B stepping cuts the transition limit to 0.8 ns and raises the hold
+uncertainty to 60 ps on a frozen tree. A has the same margins in its flow
+only, so that B finds little to mend. Repair uses a slew margin of 33% on the
+1.2 ns limit (``SLEW_MARGIN``), which is 0.8 ns, as at placement, where no
+net was left above that after repair. Hold is repaired at both corners with
+a margin of 50 ps (``HOLD_MARGIN``), which covers the 20 ps that B adds and
+30 ps for the difference between placement parasitics and extraction. Hold
+repair runs with ``scan_en`` and ``test_mode`` free, so that the shift paths
+between neighbours in a chain are covered too. Setup is repaired with a
+margin of 0.3 ns (``CTS_SETUP_MARGIN``) because setup reads worse at global
+route.
 
 Scan
 ----

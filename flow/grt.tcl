@@ -1,0 +1,44 @@
+# Lacewing-MCTX global route
+
+source $::env(PROJECT_ROOT)/flow/backend_common.tcl
+
+read_db $flow_out/4_cts.odb
+set block [ord::get_db_block]
+file mkdir $flow_out/reports
+file delete {*}[glob -nocomplain $flow_out/reports/5_*]
+read_built_constraints
+set_route_layers
+
+# Global route without overflow
+# No -allow_congestion here, so the stage stops on any overflow.
+global_route -congestion_iterations 50 -verbose \
+    -congestion_report_file $flow_out/reports/5_grt_congestion.rpt
+estimate_parasitics -global_routing
+report_stage 5_grt
+
+# Repair what the routed wire lengths show
+# Setup reads pessimistic here against extraction, so only violations are
+# repaired, with the hold margin kept.
+global_route -start_incremental
+repair_design -slew_margin $setting(SLEW_MARGIN) -cap_margin $setting(CAP_MARGIN)
+repair_timing -setup -skip_last_gasp -repair_tns 100
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_timing -hold -hold_margin $setting(HOLD_MARGIN)
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+detailed_placement
+global_route -end_incremental -congestion_report_file $flow_out/reports/5_grt_repair_congestion.rpt
+estimate_parasitics -global_routing
+report_stage 5_grt_repair
+
+# Add diodes where the routed nets break the antenna rules
+repair_antennas $setting(ANTENNA_DIODE) -iterations $setting(ANTENNA_ITERATIONS) \
+    -ratio_margin $setting(ANTENNA_RATIO_MARGIN)
+check_placement -verbose
+
+# Fill the rows before detailed routing
+# Only plain fill cells are used, because decap cells break M1.b on this kit.
+filler_placement $setting(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+write_db $flow_out/5_1_grt.odb
