@@ -242,6 +242,12 @@ for wire. The read path gains the same lead, so a 64x64 read has 7.10 -
 0.21 - 5.29 + 0.8 = 2.4 ns for the capture setup, the wire and the 5%
 derate.
 
+Note that the write data of the delay-line banks (A_DIN) is not registered
+in the wrapper. It comes from the lane adder, so the lead is taken from that
+path. At sign-off the worst setup path of the block runs from
+``u_pfb.u_south.add_bank`` to A_DIN of u_pfb_bank2, with 0.05 ns to spare.
+A longer lead on the delay-line banks would need a register on that data.
+
 The stage writes the leads it reached to ``reports/4_cts_sram_clocks.txt``.
 
 ==========================  ====================  ======================  =========  =========

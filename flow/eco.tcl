@@ -4,43 +4,88 @@ source $::env(PROJECT_ROOT)/flow/backend_common.tcl
 
 read_db $flow_out/5_route.odb
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 file delete {*}[glob -nocomplain $flow_out/reports/5_2_eco_*]
 read_built_constraints
 set_route_layers
-
-# Hold the resizer to the fanout limit of the kit
-# The Liberty files give no fanout limit, so the resizer needs one here.
-set_max_fanout $setting(CLOCK_MAX_FANOUT) [current_design]
-
-# Time on the global route of the routed nets
-# Extraction is not run in this session, because it changes the router's
-# wires and the router then stops on non-orthogonal segments (DRT-1010).
-global_route -start_incremental
-estimate_parasitics -global_routing
-report_stage 5_2_eco_before
 
 # Note every cell, its master and place
 proc cell_states {} {
     set states {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} {
-            continue
-        }
         dict set states [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
     }
     return $states
 }
-set before [cell_states]
 
-# Repair slew, load, fanout and hold on the routed block
-# The load margin is raised to 20% because the typical corner, which the
-# resizer does not load, sees a macro output a few femtofarads over its limit.
-set cap_margin 20
+# Net driven by an output pin
+proc pin_net {name} {
+    lassign [split $name /] inst pin
+    return [[[[ord::get_db_block] findInst $inst] findITerm $pin] getNet]
+}
+
+# Insert a buffer for some loads of a net, placed at a point in microns
+proc buffer_loads {net pins cell x y} {
+    set load_pins {}
+    foreach pin $pins {
+        lappend load_pins [get_pins $pin]
+    }
+    set buffer [insert_buffer -buffer_cell $cell -net [$net getName] -load_pins $load_pins \
+        -location [list $x $y] -buffer_name eco_buf -net_name eco_net]
+    puts "eco: [get_full_name $buffer] ($cell) drives [llength $pins] loads of [$net getName]"
+}
+
 remove_fillers
+set before [cell_states]
+global_route -start_incremental
+
+# Buffer every port that meets logic directly
+# The scan controls are freed first, because buffer_ports skips inputs
+# that case analysis holds.
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design -slew_margin $setting(SLEW_MARGIN) -cap_margin $cap_margin
-repair_timing -hold -hold_margin $setting(HOLD_MARGIN)
+buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
 set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+# Mend the three electrical misses of the first sign-off run
+# Sign-off saw a slew of 1.31 ns at wire5603/A, driven over 166 um by an
+# o21ai_1 that has no stronger size, a fanout of 9 on load_slew6798 and
+# 64.03 fF on u_ifft_buf0 A_DOUT[41] at the typical corner. A buffer goes
+# beside the o21ai, four loads of load_slew6798 move to a new buffer, and
+# the macro output gets a buffer at its pin.
+buffer_loads [pin_net _45902_/Y] {wire5603/A} sg13g2_buf_4 398.0 140.0
+
+set net [pin_net load_slew6798/X]
+set loads {}
+foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] -> x y
+        lappend loads [list $x $y "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+}
+set group [lrange [lsort -integer -index 0 $loads] 0 3]
+set x [expr {([lindex $group 0 0] + [lindex $group end 0]) / 2.0 / $dbu}]
+set y [expr {([lindex $group 0 1] + [lindex $group end 1]) / 2.0 / $dbu}]
+buffer_loads $net [lmap load $group {lindex $load 2}] sg13g2_buf_4 $x $y
+
+# The macro output has a single load, where insert_buffer fails during an
+# incremental global route, so its buffer is wired by hand.
+set net [pin_net u_ifft.u_ifft_buf0.u_macro/A_DOUT\[41\]]
+set macro_pin [[$block findInst u_ifft.u_ifft_buf0.u_macro] findITerm {A_DOUT[41]}]
+lassign [$macro_pin getAvgXY] -> pin_x pin_y
+set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] eco_dout_buf]
+set buffered [odb::dbNet_create $block eco_dout_net]
+foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $buffered
+    }
+}
+[$buffer findITerm A] connect $net
+[$buffer findITerm X] connect $buffered
+$buffer setLocation $pin_x [expr {$pin_y - 8 * $dbu}]
+$buffer setPlacementStatus PLACED
+puts "eco: eco_dout_buf (sg13g2_buf_2) drives the load of [$net getName]"
+
 detailed_placement
 
 # Take the wires off every net whose pins were added, resized or moved
@@ -72,11 +117,31 @@ check_placement -verbose
 detailed_route -output_drc $flow_out/reports/5_2_eco_drc.rpt \
     -droute_end_iter $setting(ROUTE_END_ITERATION) -verbose 1
 
-# Check antennas on the new wires
-utl::teeStringBegin
-check_antennas -report_file $flow_out/reports/5_2_eco_antenna.rpt
-set messages [utl::teeStringEnd]
-set antenna_nets 0
-regexp {Found (\d+) net violations} $messages -> antenna_nets
+# Count the nets that break the antenna rules on the real wires
+proc antenna_violations {report} {
+    utl::teeStringBegin
+    check_antennas -report_file $report
+    set messages [utl::teeStringEnd]
+    set nets 0
+    regexp {Found (\d+) net violations} $messages -> nets
+    return $nets
+}
+
+# Mend antenna violations on the new wires
+for {set round 1} {$round <= 2} {incr round} {
+    set antenna_nets [antenna_violations $flow_out/reports/5_2_eco_antenna_$round.rpt]
+    puts "eco: round $round, $antenna_nets nets break the antenna rules"
+    if {$antenna_nets == 0} {
+        break
+    }
+    remove_fillers
+    repair_antennas $setting(ANTENNA_DIODE) -iterations 1 -ratio_margin $setting(ANTENNA_RATIO_MARGIN)
+    filler_placement $setting(FILL_CELLS)
+    global_connect
+    check_placement -verbose
+    detailed_route -output_drc $flow_out/reports/5_2_eco_drc.rpt \
+        -droute_end_iter $setting(ROUTE_END_ITERATION) -verbose 1
+}
+set antenna_nets [antenna_violations $flow_out/reports/5_2_eco_antenna.rpt]
 puts "eco: $antenna_nets nets break the antenna rules"
 write_db $flow_out/5_2_eco.odb

@@ -45,7 +45,8 @@ design area                         1,049,614 um2, 60%  1,049,979 um2, 60%
 
 The final report also shows one fanout of 9 on ``load_slew6798``, a buffer
 that slew repair added at global route, against the limit of 8. Neither it
-nor the four hold misses at the fast corner were mended before sign-off.
+nor the four hold misses at the fast corner were mended before the first
+sign-off run, and the repair stage of Back end 3 took both up.
 
 The GDS is streamed by KLayout from ``final.def`` with a technology file
 written for the DEF's folder, and ``flow/gds_check.py`` compares it with the

@@ -41,3 +41,33 @@ equivalence and electrical checks of a whole sign-off run.
 ``placed.png`` shows run 8. Macros are grey, channels with soft blockages
 pink, pin-edge strips capped at 50% yellow, scan flip-flops blue, other
 logic green, buffers orange, clock gates magenta and pins red.
+
+Back end
+--------
+
+Each run below starts from the placed database of run 8 and is a ``make``
+target of ``flow/backend.mk``. Setup and hold are the flow's own figures at
+the slow and fast corner (placement parasitics for the tree, global route
+parasitics for ``grt`` and extraction for ``final``). Overflow is that of the
+global route, and DRC counts the detailed router's markers.
+
+===  ===========================================  =================  ==========  ==========  =========  ========  =====  ===================  ==========================
+run  change                                       stage reached      setup WNS   setup TNS   hold       overflow  DRC    cell area            record
+===  ===========================================  =================  ==========  ==========  =========  ========  =====  ===================  ==========================
+B1   tree, early macro branches, repair           cts                0.000 ns    0.000 ns    +0.037 ns  not run   none   1,048,508 um2, 60%   backend_01_clock_tree.rst
+B2   hold repair with scan controls free          cts                0.000 ns    0.000 ns    +0.037 ns  not run   none   1,048,508 um2, 60%   backend_01_clock_tree.rst
+B3   global route and detailed route              route, failed      -0.187 ns   -0.585 ns   +0.050 ns  0         none   1,049,614 um2, 60%   backend_02_route.rst
+B4   router layers by set_routing_layers          route              0.000 ns    0.000 ns    -0.022 ns  0         0      1,049,979 um2, 60%   backend_02_route.rst
+B5   first full sign-off of B4                    sign-off, FAIL     0.000 ns    0.000 ns    +0.031 ns  0         0      601,580 um2          backend_03_signoff.rst
+B6   port buffers and three electrical fixes      final              0.000 ns    0.000 ns    +0.021 ns  0         0      1,052,024 um2, 60%   backend_03_signoff.rst
+B7   second full sign-off, of B6 without ports    stopped at DRC     not read    not read    not read   0         0      not read             backend_03_signoff.rst
+B8   third full sign-off, of B6                   sign-off, FAIL     0.000 ns    0.000 ns    +0.057 ns  0         0      603,630 um2          backend_03_signoff.rst
+===  ===========================================  =================  ==========  ==========  =========  ========  =====  ===================  ==========================
+
+The B4 antenna nets are mended inside the route stage, which B3 did not yet
+have. B5 and B8 give sign-off's own figures, and their cell area leaves out
+fill and macros. B5 reads hold at +0.031 ns where the flow reads -0.022 ns
+(four endpoints at the fast corner). B6 is the repair stage as it stands,
+with port buffers and antenna rounds, and B7 ran the database before the
+port buffers were added. The worst setup slack that sign-off read is
++0.049 ns in B5 and +0.042 ns in B8, on A_DIN of u_pfb_bank2.
