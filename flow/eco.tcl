@@ -67,24 +67,56 @@ set x [expr {([lindex $group 0 0] + [lindex $group end 0]) / 2.0 / $dbu}]
 set y [expr {([lindex $group 0 1] + [lindex $group end 1]) / 2.0 / $dbu}]
 buffer_loads $net [lmap load $group {lindex $load 2}] sg13g2_buf_4 $x $y
 
-# The macro output has a single load, where insert_buffer fails during an
-# incremental global route, so its buffer is wired by hand.
-set net [pin_net u_ifft.u_ifft_buf0.u_macro/A_DOUT\[41\]]
-set macro_pin [[$block findInst u_ifft.u_ifft_buf0.u_macro] findITerm {A_DOUT[41]}]
-lassign [$macro_pin getAvgXY] -> pin_x pin_y
-set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] eco_dout_buf]
-set buffered [odb::dbNet_create $block eco_dout_net]
-foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-        $iterm disconnect
-        $iterm connect $buffered
+# Buffer every macro output that runs far to its load
+# A macro output has a single load, where insert_buffer fails during an
+# incremental global route, so each buffer is wired by hand. An output whose
+# load lies more than 250 um away can carry more than the macro's 64 fF once
+# routed (u_ifft_buf0 A_DOUT[41] at 64.03 fF, u_ifft_buf1 A_DOUT[51] at
+# 84.05 fF), so its buffer goes 8 um from the pin on the logic side.
+set dout_count 0
+foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} {
+        continue
+    }
+    foreach macro_pin [$macro getITerms] {
+        if {![$macro_pin isOutputSignal]} {
+            continue
+        }
+        set net [$macro_pin getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        lassign [$macro_pin getAvgXY] -> pin_x pin_y
+        set far 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lassign [$iterm getAvgXY] -> x y
+                if {abs($x - $pin_x) + abs($y - $pin_y) > 250 * $dbu} {
+                    set far 1
+                }
+            }
+        }
+        if {!$far} {
+            continue
+        }
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] eco_dout_buf$dout_count]
+        set buffered [odb::dbNet_create $block eco_dout_net$dout_count]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                $iterm disconnect
+                $iterm connect $buffered
+            }
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $buffered
+        set sign [expr {[$macro getOrient] eq "MX" ? 1 : -1}]
+        $buffer setLocation $pin_x [expr {$pin_y + $sign * 8 * $dbu}]
+        $buffer setPlacementStatus PLACED
+        puts "eco: eco_dout_buf$dout_count (sg13g2_buf_2) drives the load of [$net getName]"
+        incr dout_count
     }
 }
-[$buffer findITerm A] connect $net
-[$buffer findITerm X] connect $buffered
-$buffer setLocation $pin_x [expr {$pin_y - 8 * $dbu}]
-$buffer setPlacementStatus PLACED
-puts "eco: eco_dout_buf (sg13g2_buf_2) drives the load of [$net getName]"
+puts "eco: $dout_count macro outputs buffered"
 
 detailed_placement
 
