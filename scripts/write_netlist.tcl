@@ -23,7 +23,7 @@ foreach master [lsort -unique [lmap inst [[ord::get_db_block] getInsts] {[$inst 
 }
 if {[llength $physical]} {
     puts "write_netlist: leaving out [join $physical {, }]"
-    write_verilog -remove_cells [get_lib_cells $physical] $netlist_file
+    write_verilog -remove_cells $physical $netlist_file
 } else {
     write_verilog $netlist_file
 }
