@@ -498,6 +498,9 @@ carrier sample file and the IFFT datapath.
 Size and floorplan
 ------------------
 
+The RTL is frozen. It passed the full sign-off of stepping A unchanged, and a
+later change needs a reason from a report, a review or a failing test.
+
 The sizing parameter is the number of MAC lanes. The four single-port
 delay-line banks allow four accesses a cycle, which is exactly what two lanes
 of read-modify-write partial sums need, so the memory set fixes the lanes at 2

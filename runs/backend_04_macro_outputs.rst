@@ -34,10 +34,23 @@ the rows were removed and the whole run (B10) started on B9.
 figure (sign-off)                B8             B9 and B10
 ===============================  =============  =============
 capacitance misses               2 pins         0
-electrical items passed          13 of 19       see B10
+electrical items passed          13 of 19       19 of 19
 worst setup slack, func slow     +0.042 ns      +0.041 ns
 worst hold slack                 +0.057 ns      +0.057 ns
 ===============================  =============  =============
+
+The whole run B10 (``signoff run signoff/lacewing_mctx.toml --record --out
+build/signoff/b10``) ended in SIGNOFF PASS, with 29 checks passed, DRC and
+LVS clean and ``runs/signoff.csv`` recorded::
+
+    PASS  electrical   19 of 19 items passed, 48 s
+    PASS  slack        42 of 42 items passed, 49 s
+    SIGNOFF PASS lacewing_mctx-a: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The project's own clock report on the same database still misses: the SRAM
+leads range from 0.77 to 1.31 ns at the slow corner over each macro's
+interface registers, against 0.8 to 1.0 ns, although setup and hold pass at
+both corners. It stays in ``signoff/pending``.
 
 Not run: the stricter antenna deck of the closing notes. The 250 um bound is
 a distance on the placement, not the routed load, so an output just under it

@@ -63,7 +63,7 @@ B6   port buffers and three electrical fixes      final              0.000 ns   
 B7   second full sign-off, of B6 without ports    stopped at DRC     not read    not read    not read   0         0      not read             backend_03_signoff.rst
 B8   third full sign-off, of B6                   sign-off, FAIL     0.000 ns    0.000 ns    +0.057 ns  0         0      603,630 um2          backend_03_signoff.rst
 B9   long macro outputs buffered at the pin       final              0.000 ns    0.000 ns    +0.057 ns  0         0      not read             backend_04_macro_outputs.rst
-B10  fourth full sign-off, of B9                  sign-off, RESULT   SETUP10     0.000 ns    HOLD10     0         0      AREA10               backend_04_macro_outputs.rst
+B10  fourth full sign-off, of B9                  sign-off, PASS     +0.041 ns   0.000 ns    +0.057 ns  0         0      603,870 um2          backend_04_macro_outputs.rst
 ===  ===========================================  =================  ==========  ==========  =========  ========  =====  ===================  ==========================
 
 The B4 antenna nets are mended inside the route stage, which B3 did not yet
