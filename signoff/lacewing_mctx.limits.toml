@@ -86,3 +86,8 @@ min = 11
 [[goal]]
 figure = "bench_active_carriers"
 min = 16
+
+# Outline fixed at RTL freeze: die 2,667.36 x 684.18 um (54% starting utilization, 4:1)
+[[goal]]
+figure = "die_area_um2"
+max = 1824955
