@@ -9,7 +9,8 @@ BACKEND_COMMON := constraints/func.sdc flow/settings.mk flow/backend_settings.mk
 BACKEND_CTS_INPUTS := $(FLOW_OUT)/3_place.odb $(BACKEND_COMMON) flow/cts.tcl
 BACKEND_GRT_INPUTS := $(FLOW_OUT)/4_cts.odb $(BACKEND_COMMON) flow/grt.tcl
 BACKEND_ROUTE_INPUTS := $(FLOW_OUT)/5_1_grt.odb $(BACKEND_COMMON) flow/route.tcl
-BACKEND_ECO_INPUTS := $(FLOW_OUT)/5_route.odb $(BACKEND_COMMON) flow/eco_plan.tcl flow/eco.tcl flow/sram_clocks.tcl
+BACKEND_ECO_INPUTS := $(FLOW_OUT)/5_route.odb $(BACKEND_COMMON) flow/eco_plan.tcl flow/eco.tcl flow/sram_clocks.tcl \
+	flow/slew_repair.tcl
 BACKEND_FINAL_INPUTS := $(FLOW_OUT)/5_2_eco.odb $(BACKEND_COMMON) flow/final.tcl
 BACKEND_GDS_INPUTS := $(FLOW_OUT)/final.odb $(FLOW_OUT)/final.def flow/gds_check.py
 
@@ -76,24 +77,28 @@ $(FLOW_OUT)/final.odb $(FLOW_OUT)/final.v $(FLOW_OUT)/final.def &: $(FLOW_OUT)/f
 	$(FLOW_OPENROAD) -log $(FLOW_OUT)/logs/6_final.log flow/final.tcl || { rm -f $(FLOW_OUT)/final.odb; exit 1; }
 	test -f $(FLOW_OUT)/final.odb -a -f $(FLOW_OUT)/final.v -a -f $(FLOW_OUT)/final.def
 
-# Stream the GDS from the final DEF
+# Stream the GDS from the final DEF of a folder, then check it
 # The LEF paths in the technology file count from the DEF's folder, so the
 # file is written for that folder. Streamed with paths from elsewhere, the
 # GDS loses its vias with only a warning, which the check then catches.
-$(FLOW_OUT)/final.gds: $(FLOW_OUT)/gds.hash
-	@echo "gds: from $(FLOW_OUT)/final.def"
+define backend_gds
+	@echo "gds: from $(1)/final.def"
 	rm -f $@
-	mkdir -p $(FLOW_OUT)/objects
-	cp $(BACKEND_PLATFORM)/lef/sg13g2_tech.lef $(FLOW_OUT)/objects/klayout_tech.lef
+	mkdir -p $(1)/objects
+	cp $(BACKEND_PLATFORM)/lef/sg13g2_tech.lef $(1)/objects/klayout_tech.lef
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(BACKEND_PLATFORM)/sg13g2.lyt \
-		--output $(FLOW_OUT)/objects/klayout.lyt --reference-dir $(FLOW_OUT) \
-		--lef-files $(FLOW_OUT)/objects/klayout_tech.lef $(BACKEND_PLATFORM)/lef/sg13g2_stdcell.lef \
+		--output $(1)/objects/klayout.lyt --reference-dir $(1) \
+		--lef-files $(1)/objects/klayout_tech.lef $(BACKEND_PLATFORM)/lef/sg13g2_stdcell.lef \
 		$(foreach name,$(BACKEND_SRAMS),$(BACKEND_SRAM)/lef/$(name).lef) \
 		--map-files $(BACKEND_PLATFORM)/sg13g2.map
-	GDS_ALLOW_EMPTY='RM_IHPSG13_.*' klayout -zz -rd design_name=lacewing_mctx -rd in_def=$(FLOW_OUT)/final.def \
+	GDS_ALLOW_EMPTY='RM_IHPSG13_.*' klayout -zz -rd design_name=lacewing_mctx -rd in_def=$(1)/final.def \
 		-rd in_files="$(BACKEND_PLATFORM)/gds/sg13g2_stdcell.gds $(foreach name,$(BACKEND_SRAMS),$(BACKEND_SRAM)/gds/$(name).gds)" \
-		-rd seal_file="" -rd out_file=$(FLOW_OUT)/final.new.gds -rd tech_file=$(FLOW_OUT)/objects/klayout.lyt -rd layer_map="" \
-		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(FLOW_OUT)/logs/6_gds.log
-	python3 flow/gds_check.py $(FLOW_OUT)/final.new.gds $(FLOW_OUT)/final.def | tee $(FLOW_OUT)/reports/6_gds_check.txt; \
-		test $${PIPESTATUS[0]} -eq 0 || { rm -f $(FLOW_OUT)/final.new.gds; exit 1; }
-	mv $(FLOW_OUT)/final.new.gds $@
+		-rd seal_file="" -rd out_file=$(1)/final.new.gds -rd tech_file=$(1)/objects/klayout.lyt -rd layer_map="" \
+		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(1)/logs/6_gds.log
+	python3 flow/gds_check.py $(1)/final.new.gds $(1)/final.def | tee $(1)/reports/6_gds_check.txt; \
+		test $${PIPESTATUS[0]} -eq 0 || { rm -f $(1)/final.new.gds; exit 1; }
+	mv $(1)/final.new.gds $@
+endef
+
+$(FLOW_OUT)/final.gds: $(FLOW_OUT)/gds.hash
+	$(call backend_gds,$(FLOW_OUT))

@@ -42,10 +42,24 @@ remove_fillers
 set before [cell_states]
 global_route -start_incremental
 
+# Read the planning session's extraction for each corner
+read_spef -corner slow $flow_out/5_route.spef
+read_spef -corner fast $flow_out/5_route.spef
+
 # Set the macro clock leads as planned on the extraction
 source $project/flow/sram_clocks.tcl
 source $flow_out/5_2_eco_plan.tcl
 puts "eco: [apply_sram_clock_plan $sram_clock_plan] cells added to the macro clocks"
+
+# Repair slew on the extracted wires
+# Sign-off read 1.195 ns against 1.2 ns on a net that the tree stage's
+# repair had passed on placement parasitics, so the routed block is
+# repaired to the tree stage's target once more, on the extraction.
+source $project/flow/slew_repair.tcl
+set slew_limit 1.2
+set slew_target [expr {$slew_limit * (1.0 - $setting(SLEW_MARGIN) / 100.0)}]
+repair_design -slew_margin $setting(SLEW_MARGIN) -cap_margin $setting(CAP_MARGIN)
+puts "eco: [mend_extracted_slew $slew_target $slew_limit slow] nets buffered over $slew_target ns"
 
 # Buffer every port that meets logic directly
 # The scan controls are freed first, because buffer_ports skips inputs
@@ -54,14 +68,9 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
-# Mend the three electrical misses of the first sign-off run
-# Sign-off saw a slew of 1.31 ns at wire5603/A, driven over 166 um by an
-# o21ai_1 that has no stronger size, a fanout of 9 on load_slew6798 and
-# 64.03 fF on u_ifft_buf0 A_DOUT[41] at the typical corner. A buffer goes
-# beside the o21ai, four loads of load_slew6798 move to a new buffer, and
-# the macro output gets a buffer at its pin.
-buffer_loads [pin_net _45902_/Y] {wire5603/A} sg13g2_buf_4 398.0 140.0
-
+# Mend the fanout miss of the first sign-off run
+# Sign-off saw a fanout of 9 on load_slew6798, so four of its loads move to
+# a new buffer. Its slew miss at wire5603/A is left to the repair above.
 set net [pin_net load_slew6798/X]
 set loads {}
 foreach iterm [$net getITerms] {

@@ -19,7 +19,9 @@ read_spef -corner slow $flow_out/5_route.spef
 read_spef -corner fast $flow_out/5_route.spef
 
 # Plan the macro clock leads
-set setting(SRAM_TRIM_HEADS) {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
+# Each head keeps its master, because a new head made the router lay the
+# branch again and moved its delay away from the one planned.
+set setting(SRAM_TRIM_HEADS) {}
 set setting(SRAM_TRIM_DELAYS) {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 \
     sg13g2_dlygate4sd3_1}
 set setting(SRAM_TRIM_MARGIN) 0.03
