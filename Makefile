@@ -57,7 +57,7 @@ ci: lint model bench floorcheck early checks checks-selftest
 signoff: gds
 	status=0; \
 	signoff run $(CONFIG) -j $(NUM_CORES) --record --out build/signoff/full || status=1; \
-	$(MAKE) -k checks clock-report antenna-strict DB=$(FLOW_OUT)/final.odb || status=1; \
+	$(MAKE) -k checks clock-report clock-slew clock-slew-selftest antenna-strict DB=$(FLOW_OUT)/final.odb || status=1; \
 	$(MAKE) views-check || status=1; \
 	exit $$status
 

@@ -165,11 +165,39 @@ It reports the following:
   outputs).
 
 The lead is the register clock arrival less the macro clock arrival, both late
-arrivals of the rising edge. At the slow corner every lead must lie within 0.8
-to 1.0 ns. The fast corner is reported only, where about 0.5 ns is expected.
-Note that the write data of the filter-bank banks comes from the lane adders
-without a register, so their interface registers include the adders' source
-registers.
+arrivals of the rising edge. Every lead must lie within its macro's window at
+each corner. The window is derived in the same session from the data delays
+and library times of every path between the macro and its interface
+registers, with the hold uncertainty of 60 ps that the B stepping applies and
+the flow's hold margin of 50 ps (Lacewing-MCTX floorplan, Macro clocks). The
+report prints the window of each macro with the path that sets each end, and
+fails when a lead lies outside it, when a window is empty or when a macro has
+no path to derive it from. Note that the write data of the filter-bank banks
+comes from the lane adders without a register, so their interface registers
+include the adders' source registers.
+
+Clock tree slew
+---------------
+
+``scripts/clock_slew.tcl`` traces both clock trees from the ports through
+buffers, inverters, clock gates and muxes in the timer and reads the slew at
+every pin of the tree, register clock pins and SRAM A_CLK pins included. It
+runs one corner and one mode in each OpenROAD session, with the parasitics
+read from the SPEF of the database, and fails when a pin is over the limit
+of 0.8 ns (``CLOCK_SLEW_LIMIT``), when no SPEF is given or when a file can't
+be read. ``make clock-slew`` runs it at both corners in both modes.
+
+ECO changes
+-----------
+
+``scripts/eco_changes.py`` compares the COMPONENTS of two DEF files, the A
+database and the B database made from it by ECO, with fill and decap cells
+left out. It counts the instances added and resized against 3% of A's
+instances and the largest move of an existing cell (Manhattan) against
+10 um, and it fails on any removed instance, on a flop, clock gate or macro
+that changed, on a broken limit or on a DEF it can't parse.
+``make eco-changes`` runs it on ``build/flow/a/final.def`` and
+``build/flow/b/final.def``.
 
 SRAM inputs
 -----------
@@ -207,6 +235,8 @@ Bad inputs
 ``make checks-selftest`` runs every check on a bad input and requires it to
 fail with the stated message. The bad databases and netlists are made from
 ``DB`` at run time, so that they follow the current design.
+The clock_slew cases need a routed database, so ``make clock-slew-selftest``
+runs them on the final database, and ``make signoff`` calls it.
 
 ==============  =====================================================  ============================
 check           bad input (tests/cases)                                expected failure
@@ -216,7 +246,15 @@ fourstate       every frame sequencer flop with its reset tied high    X at the 
 util            DEF with a die and no rows                             no rows or no core
 hold_share      hold repair with ideal clocks and a 0.3 ns margin      share over the limit
 clock_report    the placed database, before the tree                   no clock tree yet
-clock_report    a stock clock tree built on the placed database        lead outside 0.8 to 1.0 ns
+clock_report    a stock clock tree built on the placed database        registers below the window
+clock_report    the stock tree with the clock of u_pfb_bank2 taken     registers above the window
+                from the clock port
+clock_slew      a routed database with one loaded tree buffer          over the limit
+                swapped for sg13g2_buf_1
+clock_slew      a routed database without its SPEF                     cannot read
+eco_changes     hand-written DEF pairs with 4% added, a cell moved     each limit named
+                12 um, a removed cell, a moved flop and a truncated
+                file
 sram_inputs     symbol buffer with a reset on one address register     RESET_B on rst_n
 antenna_strict  a marker database with a ratio of 236.5 and a poly     antenna_strict: FAIL
                 marker (``antenna_bad/over_limit.lyrdb``)

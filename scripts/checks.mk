@@ -51,10 +51,12 @@ hold-share:
 
 # Clock tree at both corners
 # Both corners are run before the result is judged, so that a slow-corner
-# failure still shows the fast-corner figures.
+# failure still shows the fast-corner figures. A SPEF named on the command
+# line is read as given, else the one beside DB if it exists.
+CLOCK_REPORT_SPEF = $(if $(filter command line environment,$(origin SPEF)),$(SPEF),$(wildcard $(basename $(DB)).spef))
 clock-report:
-	DB=$(DB) CORNER=slow $(CHECK_OPENROAD) scripts/clock_report.tcl; slow=$$?; \
-	DB=$(DB) CORNER=fast $(CHECK_OPENROAD) scripts/clock_report.tcl; fast=$$?; \
+	DB=$(DB) SPEF=$(CLOCK_REPORT_SPEF) CORNER=slow $(CHECK_OPENROAD) scripts/clock_report.tcl; slow=$$?; \
+	DB=$(DB) SPEF=$(CLOCK_REPORT_SPEF) CORNER=fast $(CHECK_OPENROAD) scripts/clock_report.tcl; fast=$$?; \
 	test $$slow -eq 0 -a $$fast -eq 0
 
 # SRAM inputs on the synthesized netlist and the layout
@@ -76,7 +78,7 @@ checks: util hold-share sram-inputs fourstate scan-shift
 # The bad databases and netlists are made from DB, so that the bad inputs
 # follow the current design.
 CHECK_BAD := $(CHECK_OUT)/selftest
-checks-selftest:
+checks-selftest: eco-changes-selftest
 	mkdir -p $(CHECK_BAD)
 	DB=$(DB) NETLIST=$(CHECK_BAD)/netlist.v $(CHECK_OPENROAD) scripts/write_netlist.tcl
 	@echo "selftest: sram_inputs on an address register with a reset"
@@ -92,11 +94,17 @@ checks-selftest:
 	  env DB=$(CHECK_BAD)/hold_repaired.odb HOLD_SHARE_LIMIT=8 $(CHECK_OPENROAD) scripts/hold_share.tcl
 	@echo "selftest: clock_report before the clock tree"
 	$(CHECK_EXPECT_FAIL) "no clock tree yet" $(CHECK_BAD)/clock_report_placed.log \
-	  env DB=$(DB) CORNER=slow $(CHECK_OPENROAD) scripts/clock_report.tcl
+	  env DB=$(DB) SPEF= CORNER=slow $(CHECK_OPENROAD) scripts/clock_report.tcl
 	@echo "selftest: clock_report on a stock clock tree"
 	DB=$(DB) OUT=$(CHECK_BAD)/stock_tree.odb $(CHECK_OPENROAD) tests/cases/clock_report_bad/stock_tree.tcl
-	$(CHECK_EXPECT_FAIL) "lead outside 0.8 to 1.0 ns" $(CHECK_BAD)/clock_report_tree.log \
-	  env DB=$(CHECK_BAD)/stock_tree.odb CORNER=slow $(CHECK_OPENROAD) scripts/clock_report.tcl
+	$(CHECK_EXPECT_FAIL) "registers below the window" $(CHECK_BAD)/clock_report_tree.log \
+	  env DB=$(CHECK_BAD)/stock_tree.odb SPEF= CORNER=slow $(CHECK_OPENROAD) scripts/clock_report.tcl
+	@echo "selftest: clock_report on a bank clock taken from the clock port"
+	DB=$(CHECK_BAD)/stock_tree.odb OUT=$(CHECK_BAD)/early_macro_clock.odb $(CHECK_OPENROAD) \
+	  tests/cases/clock_report_bad/early_macro_clock.tcl
+	$(CHECK_EXPECT_FAIL) "u_pfb_bank2.u_macro FAIL, 0 registers below the window and [1-9][0-9]* above it" \
+	  $(CHECK_BAD)/clock_report_early.log \
+	  env DB=$(CHECK_BAD)/early_macro_clock.odb SPEF= CORNER=slow $(CHECK_OPENROAD) scripts/clock_report.tcl
 	@echo "selftest: fourstate on a frame sequencer without reset"
 	python3 tests/cases/fourstate_bad/drop_reset.py $(CHECK_BAD)/netlist.v $(CHECK_BAD)/fourstate_bad.v
 	$(CHECK_EXPECT_FAIL) "FAIL on" $(CHECK_BAD)/fourstate.log \
@@ -111,3 +119,99 @@ checks-selftest:
 	$(CHECK_EXPECT_FAIL) "antenna_strict: FAIL" $(CHECK_BAD)/antenna_strict.log \
 	  python3 scripts/antenna_strict.py --report tests/cases/antenna_bad/over_limit.lyrdb
 	@echo "selftest: PASS, every check rejected its bad input"
+
+.PHONY: clock-slew clock-slew-selftest eco-changes eco-changes-selftest checks-b
+
+# Clock tree slew at both corners and in both modes
+# CLOCK_SLEW_SDC_EXTRA names a file appended to each mode, with % standing for
+# the mode (eco/%_b.sdc). With CLOCK_SLEW_SDC_OPTIONAL set, a missing addition
+# is reported and the mode is timed without it.
+SPEF ?= $(basename $(DB)).spef
+CLOCK_SLEW_LIMIT ?= 0.8
+CLOCK_SLEW_SDC_EXTRA ?=
+CLOCK_SLEW_SDC_OPTIONAL ?=
+clock-slew:
+	@mkdir -p $(CHECK_OUT)/clock_slew; status=0; \
+	for corner in slow fast; do \
+	  for mode in func shift; do \
+	    log=$(CHECK_OUT)/clock_slew/$${corner}_$$mode.log; \
+	    extra=$(subst %,$${mode},$(CLOCK_SLEW_SDC_EXTRA)); \
+	    if [ -n "$$extra" ] && [ ! -e "$$extra" ] && [ -n "$(CLOCK_SLEW_SDC_OPTIONAL)" ]; then \
+	      echo "clock-slew: note, $$extra is missing, so $$mode is timed on constraints/$$mode.sdc alone"; \
+	      extra=; \
+	    fi; \
+	    echo "clock-slew: $$corner corner, $$mode mode, log $$log"; \
+	    DB=$(DB) SPEF=$(SPEF) CORNER=$$corner MODE=$$mode SDC_EXTRA=$$extra CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) \
+	      $(CHECK_OPENROAD) scripts/clock_slew.tcl 2>&1 | tee $$log; \
+	    test $${PIPESTATUS[0]} -eq 0 && grep -q "^clock_slew: PASS" $$log || status=1; \
+	  done; \
+	done; \
+	for log in $(foreach run,slow_func slow_shift fast_func fast_shift,$(CHECK_OUT)/clock_slew/$(run).log); do \
+	  grep -h "^clock_slew: \(PASS\|FAIL\)" $$log || echo "clock-slew: FAIL, no verdict in $$log"; \
+	done; \
+	exit $$status
+
+# Clock slew on a weak tree buffer and without parasitics, each of which must fail
+# The bad database is made from a routed DB, so this runs after the flow and
+# not in checks-selftest.
+clock-slew-selftest:
+	mkdir -p $(CHECK_BAD)
+	@echo "selftest: clock_slew with sg13g2_buf_1 in place of a loaded tree buffer"
+	DB=$(DB) SPEF=$(SPEF) OUT=$(CHECK_BAD)/weak_buffer.odb $(CHECK_OPENROAD) tests/cases/clock_slew_bad/weak_buffer.tcl
+	$(CHECK_EXPECT_FAIL) "clock_slew: FAIL at slow/func, worst .* over the limit" $(CHECK_BAD)/clock_slew.log \
+	  env DB=$(CHECK_BAD)/weak_buffer.odb SPEF=$(SPEF) CORNER=slow MODE=func CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) \
+	  $(CHECK_OPENROAD) scripts/clock_slew.tcl
+	@echo "selftest: clock_slew without a SPEF"
+	$(CHECK_EXPECT_FAIL) "clock_slew: FAIL at fast/shift, cannot read" $(CHECK_BAD)/clock_slew_nospef.log \
+	  env DB=$(DB) SPEF=$(CHECK_BAD)/missing.spef CORNER=fast MODE=shift $(CHECK_OPENROAD) scripts/clock_slew.tcl
+	@echo "selftest: PASS, clock_slew rejected both bad inputs"
+
+# Instances added, resized, removed and moved by the ECO
+A_DEF ?= build/flow/a/final.def
+B_DEF ?= $(dir $(B_DB))final.def
+eco-changes:
+	python3 scripts/eco_changes.py $(A_DEF) $(B_DEF)
+
+# ECO changes on hand-written pairs
+ECO_CASES := tests/cases/eco_bad
+eco-changes-selftest:
+	@echo "selftest: eco_changes on a pair within every limit"
+	python3 scripts/eco_changes.py $(ECO_CASES)/a.def $(ECO_CASES)/b_good.def
+	@echo "selftest: eco_changes on 4% added"
+	$(CHECK_EXPECT_FAIL) "added and resized 4.00% over the limit" $(CHECK_BAD)/eco_added.log \
+	  python3 scripts/eco_changes.py $(ECO_CASES)/a.def $(ECO_CASES)/b_added.def
+	@echo "selftest: eco_changes on a cell moved 12 um"
+	$(CHECK_EXPECT_FAIL) "move of 12.000 um at _1207_ over the limit" $(CHECK_BAD)/eco_moved.log \
+	  python3 scripts/eco_changes.py $(ECO_CASES)/a.def $(ECO_CASES)/b_moved.def
+	@echo "selftest: eco_changes on a removed cell"
+	$(CHECK_EXPECT_FAIL) "1 instance removed, first _1210_" $(CHECK_BAD)/eco_removed.log \
+	  python3 scripts/eco_changes.py $(ECO_CASES)/a.def $(ECO_CASES)/b_removed.def
+	@echo "selftest: eco_changes on a moved flop"
+	$(CHECK_EXPECT_FAIL) "1 flop, clock gate or macro changed" $(CHECK_BAD)/eco_frozen.log \
+	  python3 scripts/eco_changes.py $(ECO_CASES)/a.def $(ECO_CASES)/b_frozen.def
+	@echo "selftest: eco_changes on a truncated DEF"
+	$(CHECK_EXPECT_FAIL) "no complete COMPONENTS section" $(CHECK_BAD)/eco_truncated.log \
+	  python3 scripts/eco_changes.py $(ECO_CASES)/a.def $(ECO_CASES)/b_truncated.def
+
+# Every check of the B stepping
+# The ECO leaves the flops and chains alone, so scan-shift reads A's chain
+# list. Each check runs even when an earlier one fails.
+B_DB ?= build/flow/b/final.odb
+B_SPEF ?= $(dir $(B_DB))final.spef
+B_CHAINS ?= build/flow/a/reports/scan_chains.txt
+B_CHECK_OUT ?= build/scripts_b
+B_SDC := eco/func_b.sdc eco/shift_b.sdc
+B_CHECKS := scan-shift fourstate sram-inputs util hold-share clock-slew eco-changes
+checks-b:
+	@status=0; failed=; \
+	for sdc in $(B_SDC); do \
+	  test -e $$sdc || echo "checks-b: note, $$sdc is missing, so clock-slew times that mode without the B additions"; \
+	done; \
+	for check in $(B_CHECKS); do \
+	  echo "checks-b: running $$check on $(B_DB)"; \
+	  $(MAKE) --no-print-directory $$check DB=$(B_DB) SPEF=$(B_SPEF) CHAINS=$(B_CHAINS) CHECK_OUT=$(B_CHECK_OUT) \
+	    NETLIST= B_DEF=$(B_DEF) CLOCK_SLEW_SDC_EXTRA=eco/%_b.sdc CLOCK_SLEW_SDC_OPTIONAL=1 \
+	    || { status=1; failed="$$failed $$check"; }; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "checks-b: PASS, $(B_CHECKS)"; else echo "checks-b: FAIL in$$failed"; fi; \
+	exit $$status

@@ -56,7 +56,10 @@ foreach net [$block getNets] {
     }
 }
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
-    read_spef $::env(SPEF)
+    if {[catch {read_spef $::env(SPEF)} message]} {
+        puts "clock_report: FAIL, cannot read $::env(SPEF): $message"
+        exit 1
+    }
     puts "clock_report: parasitics from $::env(SPEF)"
 } elseif {$routed} {
     set spef [file rootname $db_file].$corner.spef
@@ -139,17 +142,63 @@ foreach {edge patterns} $interfaces {
         $edge [llength $values] $low $high [expr {$high - $low}]]
 }
 
-# Measure the clock lead of each SRAM over its interface registers
-# Only the slow corner has a specified window, so the fast corner is reported
-# without a verdict.
-set window {0.8 1.0}
-set misses 0
+# Margins of the lead window
+# The hold uncertainty is that of the B stepping, which freezes the tree, and
+# the hold margin is the one that repair keeps (HOLD_MARGIN).
+set setup_uncertainty 0.21
+set hold_uncertainty 0.06
+set hold_margin 0.05
+puts [format "clock_report: window margins, setup uncertainty %.3f ns, hold uncertainty %.3f ns, hold margin %.3f ns" \
+    $setup_uncertainty $hold_uncertainty $hold_margin]
+
+proc ns {seconds} {
+    return [expr {$seconds * 1e9}]
+}
+
+# Keep the tighter of two bounds with the path that sets it
+proc tighten {name side value path} {
+    upvar 1 $name bound
+    if {![info exists bound($side)] ||
+        ($side eq "low" && $value > [lindex $bound($side) 0]) ||
+        ($side eq "high" && $value < [lindex $bound($side) 0])} {
+        set bound($side) [list $value $path]
+    }
+}
+
+# Find the worst path to each endpoint and copy out what the bounds need
+# Copy before any other timing query, because the next query drops the
+# filtered paths that the path ends point into.
+proc worst_paths {args} {
+    set found {}
+    foreach path_end [find_timing_paths {*}$args -path_delay min_max \
+            -group_path_count 100000 -endpoint_path_count 1] {
+        set role [$path_end check_role]
+        if {$role ni {setup hold}} {
+            continue
+        }
+        set end_pin [$path_end pin]
+        set end_cell [get_cells -of_objects $end_pin]
+        lappend found [list $role [get_full_name $end_pin] [get_full_name $end_cell] \
+            [get_property $end_cell ref_name] [ns [$path_end margin]] \
+            [ns [$path_end data_arrival_time]] [ns [[$path_end target_clk] period]]]
+    }
+    return $found
+}
+
+# Derive the lead window of each SRAM and hold its interface registers to it
+# A register path bounds the lead through its data delay and the library
+# time at its end. Paths that start or end at another macro carry no lead,
+# so they are counted and left to sign-off timing.
+set misses {}
+set start_time [clock milliseconds]
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue
     }
     set name [$inst getName]
-    set macro [get_cells -quiet [string map {[ \\[ ] \\]} $name]]
+    set macro [get_cells [string map {[ \\[ ] \\]} $name]]
+    set macro_clock [get_pins -of_objects $macro -filter "lib_pin_name == A_CLK"]
+    set macro_clock_name [get_full_name $macro_clock]
     set inputs {}
     set outputs {}
     foreach pin [get_pins -of_objects $macro] {
@@ -163,32 +212,132 @@ foreach inst [$block getInsts] {
             lappend outputs $pin
         }
     }
-    set cells [concat [get_fanin -to $inputs -startpoints_only -only_cells -flat] \
-        [get_fanout -from $outputs -endpoints_only -only_cells -flat]]
-    set macro_arrival [arrival [get_pins -of_objects $macro -filter "lib_pin_name == A_CLK"]]
-    set leads {}
-    set outside 0
-    foreach register [registers $cells] {
-        set lead [expr {[arrival $clock_pin($register)] - $macro_arrival}]
-        lappend leads $lead
-        if {$corner eq "slow" && ($lead < [lindex $window 0] || $lead > [lindex $window 1])} {
-            incr outside
+    array unset bound
+    set paths 0
+    set between_macros 0
+    set other_paths 0
+
+    # Bound the lead by the paths into the macro, one search per start
+    # The worst path of each endpoint is taken for every start on its own,
+    # because the starts differ in their own leads.
+    foreach start [get_fanin -to $inputs -startpoints_only -only_cells -flat] {
+        set start_name [get_full_name $start]
+        if {$start_name eq $name} {
+            continue
+        }
+        if {![info exists clock_pin($start_name)]} {
+            set count [llength [worst_paths -from $start -to $inputs]]
+            if {[get_property $start ref_name] in $srams} {
+                incr between_macros $count
+            } else {
+                incr other_paths $count
+            }
+            continue
+        }
+        set launch $clock_pin($start_name)
+        set launch_name [get_full_name $launch]
+        set early [get_property $launch arrival_min_rise]
+        set late [get_property $launch arrival_max_rise]
+        foreach found [worst_paths -from $start -to $inputs] {
+            lassign $found role end_name end_cell end_ref library_time arrival period
+            if {$role eq "hold"} {
+                tighten bound low [expr {$library_time + $hold_uncertainty + $hold_margin - ($arrival - $early)}] \
+                    "hold of $launch_name to $end_name"
+            } else {
+                tighten bound high [expr {$period - $setup_uncertainty - $library_time - ($arrival - $late)}] \
+                    "setup of $launch_name to $end_name"
+            }
+            incr paths
         }
     }
-    lassign [summary $leads] low mean high
-    set line [format "clock_report: %s clock at %.3f ns, lead %.3f to %.3f ns, mean %.3f, over %d interface registers" \
-        $name $macro_arrival $low $high $mean [llength $leads]]
-    if {$corner eq "slow"} {
-        append line ", $outside outside"
+
+    # Bound the lead by the read paths to the capture registers
+    set early [get_property $macro_clock arrival_min_rise]
+    set late [get_property $macro_clock arrival_max_rise]
+    foreach found [worst_paths -from $macro_clock] {
+        lassign $found role end_name end_cell end_ref library_time arrival period
+        if {![info exists clock_pin($end_cell)]} {
+            if {$end_ref in $srams} {
+                incr between_macros
+            } else {
+                incr other_paths
+            }
+            continue
+        }
+        if {$role eq "hold"} {
+            tighten bound high [expr {($arrival - $early) - $library_time - $hold_uncertainty - $hold_margin}] \
+                "hold of $macro_clock_name to $end_name"
+        } else {
+            tighten bound low [expr {($arrival - $late) + $library_time + $setup_uncertainty - $period}] \
+                "setup of $macro_clock_name to $end_name"
+        }
+        incr paths
     }
-    puts $line
-    if {$outside} {
-        incr misses
+
+    # Measure the lead over every interface register
+    set cells [concat [get_fanin -to $inputs -startpoints_only -only_cells -flat] \
+        [get_fanout -from $outputs -endpoints_only -only_cells -flat]]
+    set macro_arrival [arrival $macro_clock]
+    set leads {}
+    foreach register [registers $cells] {
+        lappend leads [expr {[arrival $clock_pin($register)] - $macro_arrival}]
+    }
+    if {![llength $leads]} {
+        puts "clock_report: $name FAIL, no interface registers"
+        lappend misses $name
+        continue
+    }
+    lassign [summary $leads] low mean high
+    puts [format "clock_report: %s clock at %.3f ns, lead %.3f to %.3f ns, mean %.3f, over %d interface registers" \
+        $name $macro_arrival $low $high $mean [llength $leads]]
+
+    # Judge the measured leads against the window
+    set others "no paths between macros"
+    if {$between_macros || $other_paths} {
+        set others "$between_macros paths between macros and $other_paths with other cells left to sign-off timing"
+    }
+    if {![info exists bound(low)] || ![info exists bound(high)]} {
+        set missing {}
+        foreach side {low high} {
+            if {![info exists bound($side)]} {
+                lappend missing $side
+            }
+        }
+        puts "clock_report: $name FAIL, no [join $missing { or }] end of the window from $paths register paths, $others"
+        lappend misses $name
+        continue
+    }
+    lassign $bound(low) window_low low_path
+    lassign $bound(high) window_high high_path
+    puts [format "clock_report: %s window %.3f to %.3f ns over %d register paths, %s" \
+        $name $window_low $window_high $paths $others]
+    puts [format "clock_report: %s low end %.3f ns, %s" $name $window_low $low_path]
+    puts [format "clock_report: %s high end %.3f ns, %s" $name $window_high $high_path]
+    if {$window_low > $window_high} {
+        puts "clock_report: $name FAIL, the window is empty"
+        lappend misses $name
+        continue
+    }
+    set below 0
+    set above 0
+    foreach lead $leads {
+        if {$lead < $window_low} {
+            incr below
+        } elseif {$lead > $window_high} {
+            incr above
+        }
+    }
+    if {$below || $above} {
+        puts "clock_report: $name FAIL, $below registers below the window and $above above it"
+        lappend misses $name
+    } else {
+        puts "clock_report: $name PASS, every lead within the window"
     }
 }
+puts [format "clock_report: windows derived in %.1f s" [expr {([clock milliseconds] - $start_time) / 1000.0}]]
 
-if {$misses} {
-    puts "clock_report: FAIL, $misses SRAMs with a lead outside [lindex $window 0] to [lindex $window 1] ns at the slow corner"
+if {[llength $misses]} {
+    puts "clock_report: FAIL at the $corner corner, [llength $misses] SRAMs outside their lead windows: [join $misses {, }]"
     exit 1
 }
 puts "clock_report: PASS at the $corner corner"
