@@ -73,6 +73,54 @@ at those crossings (175 points for each net). Your grid must feed the block
 at least at those points, or the IR figures of Lacewing-MCTX floorplan,
 Power grid no longer hold.
 
+Fill and density
+----------------
+
+The block carries no metal fill and no Activ or GatPoly fill. Its rows are
+closed with filler and decap cells, and every other gap is left empty, so
+the chip's fill must bring each layer up to the kit's density rules. Run
+the fill on the merged layout and not on the abstract, because the abstract
+obstructs Metal1 to TopMetal1 over the whole outline and a fill tool that
+honours it leaves the block's area empty.
+
+The densities below were read from the GDS of run A12 over the block's
+outline with ``scripts/layer_density.py``. The global rules apply to the
+whole chip, so the block alone may lie under them, but the chip's fill must
+make up the difference over its area.
+
+===========  ==============  =====================
+layer        block density   global rule of the kit
+===========  ==============  =====================
+Activ        32.7%           35 to 55%
+GatPoly      20.8%           at least 15%
+Metal1       27.4%           35 to 60%
+Metal2       15.5%           35 to 60%
+Metal3       18.9%           35 to 60%
+Metal4       15.5%           35 to 60%
+Metal5       11.9%           35 to 60%
+TopMetal1    5.9%            25 to 70%
+TopMetal2    0.0%            25 to 70%
+===========  ==============  =====================
+
+Keep these out of the fill inside the block:
+
+* Activ and GatPoly fill belongs only outside the standard-cell rows and the
+  macro outlines, that is in the macro halos of 5 um, the channels between
+  macros and the strip between the core and the die edge (Lacewing-MCTX
+  floorplan, Keep-outs and density). The rows are full of cells.
+* Keep every fill layer out of the nine SRAM outlines. The macros' own
+  layouts already reach 35 to 47% on Metal1 to Metal4, and no timing
+  allowance was made for fill over their bit lines.
+* Keep the kit's fill spacing to every drawn shape of the block, and leave
+  the signal pins on the die edge (Metal2 on the north and south edges,
+  Metal3 on the west and east edges) clear for the chip's wires.
+* TopMetal1 fill goes between the block's straps, and TopMetal2 is the
+  chip's own layer over the block.
+
+The block was signed off without fill, so its extraction holds no coupling
+to fill shapes. Extract the block with the chip's fill in place and time it
+again at the top before tape-out.
+
 Clocks
 ------
 
