@@ -58,8 +58,7 @@ puts "eco: [apply_sram_clock_plan $sram_clock_plan] cells added to the macro clo
 source $project/flow/slew_repair.tcl
 set slew_limit 1.2
 set slew_target [expr {$slew_limit * (1.0 - $setting(SLEW_MARGIN) / 100.0)}]
-repair_design -slew_margin $setting(SLEW_MARGIN) -cap_margin $setting(CAP_MARGIN)
-puts "eco: [mend_extracted_slew $slew_target $slew_limit slow] nets buffered over $slew_target ns"
+puts "eco: [mend_extracted_slew $slew_target $slew_limit slow] nets mended over $slew_target ns"
 
 # Buffer every port that meets logic directly
 # The scan controls are freed first, because buffer_ports skips inputs

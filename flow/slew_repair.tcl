@@ -28,10 +28,29 @@ proc extracted_slew_nets {target limit corner} {
     return $nets
 }
 
-# Buffer every net that repair_design leaves over the target
-# repair_design sizes wires by its own resistance per micron, which is
-# lighter than the extraction, so a weak driver on a long wire or a wide
-# fanout passes it. Each such net gets a buffer beside its driver that takes
+# Stronger master of the same function, or none
+# A _1 or _2 cell goes to _4 and a _4 or _8 cell to twice its size.
+proc stronger_master {master} {
+    if {[$master isSequential] || ![regexp {^(.*)_(\d+)$} [$master getName] -> base size]} {
+        return ""
+    }
+    foreach candidate {4 8 16} {
+        if {$candidate > $size && $candidate >= 2 * $size || ($size < 4 && $candidate == 4)} {
+            set stronger [[ord::get_db] findMaster ${base}_$candidate]
+            if {$stronger ne "NULL"} {
+                return $stronger
+            }
+        }
+    }
+    return ""
+}
+
+# Mend every net over the target on the extraction
+# repair_design can't be used here, because it times the nets it creates
+# with no wire at all and so chooses buffers far too weak for the routed
+# wires (a sg13g2_buf_1 on 131 fF cost 0.67 ns on a setup path at sign-off).
+# The driver of each net over the target is resized to a stronger master of
+# the same function where one exists, and otherwise a buffer beside it takes
 # every load. Clock, port and macro nets are left to their own steps.
 proc mend_extracted_slew {target limit corner} {
     set block [ord::get_db_block]
@@ -51,6 +70,16 @@ proc mend_extracted_slew {target limit corner} {
             }
         }
         if {$driver eq "" || [[[$driver getInst] getMaster] isBlock] || ![llength $loads]} {
+            continue
+        }
+        set inst [$driver getInst]
+        set master [$inst getMaster]
+        set stronger [stronger_master $master]
+        if {$stronger ne "" && ![$inst isDoNotTouch]} {
+            $inst swapMaster $stronger
+            puts [format "slew: %s resized from %s to %s for %s, %.3f ns on the extraction" \
+                [$inst getName] [$master getName] [$stronger getName] [$net getName] $slew]
+            incr count
             continue
         }
         set cell [expr {[llength $loads] > 6 ? "sg13g2_buf_8" : "sg13g2_buf_4"}]
