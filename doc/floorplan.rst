@@ -214,39 +214,107 @@ its own. A branch starts at a buffer on an early tap of the ungated core tree
 and ends at a driver beside the macro, which keeps the slew at A_CLK near
 0.07 ns whatever cell heads the branch. The tap is chosen to arrive about
 1.1 ns ahead of the macro's own interface registers. Slower head cells
-(``SRAM_CLOCK_SLOWER``) then bring the lead into the window of 0.8 to
-1.0 ns at the slow corner.
+(``SRAM_CLOCK_SLOWER``) then bring the lead to the stage's target of 0.8 to
+1.0 ns at the slow corner (``SRAM_CLOCK_LEAD_MIN`` and
+``SRAM_CLOCK_LEAD_MAX``), which lies inside the window of every macro below.
 
-The lead is set by the hold time of the macro inputs. The figures below are
-read from the Liberty tables at the slews seen after the tree (clock 0.06 ns
-at slow and 0.03 ns at fast, data 0.15 ns and 0.07 ns), taking the larger
-of rise and fall.
+The lead L is the clock arrival at an interface register less the arrival at
+A_CLK, both late arrivals of the rising edge. Every timed path between an
+interface register and the macro bounds L through the data delay d of the
+path and the library time at its end:
 
-=============================================  ========  ========
-figure                                         slow      fast
-=============================================  ========  ========
-hold of A_ADDR, both macros                    0.76 ns   0.30 ns
-hold of A_DIN and A_BM, 64x64                  0.94 ns   0.36 ns
-hold of A_DIN and A_BM, 256x32                 0.79 ns   0.31 ns
-scan flip-flop clock to Q                      0.37 ns   0.17 ns
-A_CLK to A_DOUT                                5.13 to   1.88 to
-                                               5.29 ns   1.94 ns
-=============================================  ========  ========
+============================  =====  =========================
+path                          check  bound
+============================  =====  =========================
+register to a macro input     hold   L >= h + u_B + m - d_min
+register to a macro input     setup  L <= T - u_s - s - d_max
+A_CLK to a capture register   setup  L >= d_max + s + u_s - T
+A_CLK to a capture register   hold   L <= d_min - h - u_B - m
+============================  =====  =========================
 
-A write data bit of a 64x64 macro needs a lead of at least 0.94 + 0.06 -
-0.37 = 0.63 ns at the slow corner with the 60 ps hold uncertainty of the B
-stepping, and 0.36 + 0.06 - 0.17 = 0.25 ns at the fast corner. A lead built
-from buffer and wire delay shrinks to about half at the fast corner, so 0.8
-to 1.0 ns at slow gives 0.33 to 0.53 ns at fast, which meets both with room
-for wire. The read path gains the same lead, so a 64x64 read has 7.10 -
-0.21 - 5.29 + 0.8 = 2.4 ns for the capture setup, the wire and the 5%
-derate.
+The delay d runs from the launching clock pin to the end pin, so that a read
+path includes the clock to output of the macro. h and s are the hold and setup
+times that the timer applies at the end pin on that path. T is the period of
+7.10 ns, u_s the setup uncertainty of 0.21 ns, u_B the hold uncertainty of
+60 ps that the B stepping applies on its frozen tree and m the hold margin of
+50 ps (``HOLD_MARGIN``). The window of a macro is the intersection of the
+bounds of all its paths. Each bound is taken from the worst path of every
+pair of start and end, because the registers differ in their own leads.
+Paths from one macro to another carry no lead and are left to sign-off
+timing.
+
+Note that the window gives each register one lead, while the timer checks
+hold from the early arrival at the register to the late arrival at A_CLK.
+The 5% clock derate takes about 0.24 ns at the slow corner and 0.12 ns at the
+fast corner off the spare that the window shows at its low end, so sign-off
+hold remains the check of that end.
+
+``make clock-report`` derives the windows on the extracted design at each
+corner and fails when a lead lies outside its macro's window, when a window
+is empty or when a macro has no path to derive it from. The windows of the
+final database of run A12 are:
+
+==========================  ==================  ==================
+macro                       slow                fast
+==========================  ==================  ==================
+u_symbol_buffer             0.533 to 4.940 ns   0.272 to 1.750 ns
+u_ifft_buf0                 0.529 to 4.948 ns   0.250 to 1.753 ns
+u_ifft_buf1                 0.512 to 4.949 ns   0.263 to 1.753 ns
+u_context                   0.762 to 4.946 ns   0.352 to 1.752 ns
+u_pfb_bank0                 0.490 to 1.597 ns   0.257 to 1.749 ns
+u_pfb_bank1                 0.494 to 1.669 ns   0.258 to 1.748 ns
+u_pfb_bank2                 0.486 to 1.390 ns   0.257 to 1.749 ns
+u_pfb_bank3                 0.538 to 1.724 ns   0.274 to 1.749 ns
+u_pfb_coef                  0.451 to 4.920 ns   0.232 to 1.746 ns
+==========================  ==================  ==================
+
+The low end is set by the hold of a macro input, and the same path sets it at
+both corners. The high end is set by the hold of a read into the register
+named, except on the delay-line banks at the slow corner, where the setup of
+the write data from the lane adder sets it. Registers without a prefix belong
+to the macro's wrapper.
+
+================  =====================================  ====================================  ===============
+macro             low end                                high end, slow                        high end, fast
+================  =====================================  ====================================  ===============
+u_symbol_buffer   addr_q[1] to A_ADDR[1]                 rdata[16]                             rdata[16]
+u_ifft_buf0       u_ifft.wdata[43] to A_DIN[43]          rdata[49]                             rdata[49]
+u_ifft_buf1       addr_q[4] to A_ADDR[4]                 rdata[27]                             rdata[27]
+u_context         u_modulator.context_wdata[28] to       rdata[22]                             rdata[22]
+                  A_DIN[28]
+u_pfb_bank0       addr_q[2] to A_ADDR[2]                 u_pfb.u_north.add_bank to A_DIN[2]    rdata[12]
+u_pfb_bank1       addr_q[2] to A_ADDR[2]                 u_pfb.u_north.add_bank to A_DIN[4]    rdata[10]
+u_pfb_bank2       addr_q[5] to A_ADDR[5]                 u_pfb.u_south.add_bank to A_DIN[13]   rdata[21]
+u_pfb_bank3       addr_q[1] to A_ADDR[1]                 u_pfb.u_south.add_bank to A_DIN[14]   rdata[11]
+u_pfb_coef        u_pfb.apb_wdata_q[30] to A_DIN[30]     rdata[31]                             rdata[31]
+================  =====================================  ====================================  ===============
+
+In run A12 every interface register lies within its macro's window at both
+corners. The least spare at the low end is that of u_symbol_buffer, 0.258 ns
+at the slow corner and 0.123 ns at the fast corner, and the least at the high
+end is that of u_pfb_bank2 at the slow corner, 0.463 ns.
 
 Note that the write data of the delay-line banks (A_DIN) is not registered
 in the wrapper. It comes from the lane adder, so the lead is taken from that
-path. At sign-off the worst setup path of the block runs from
+path. In run B11 sign-off read its worst setup path from
 ``u_pfb.u_south.add_bank`` to A_DIN of u_pfb_bank2, with 0.05 ns to spare.
-A longer lead on the delay-line banks would need a register on that data.
+On the flow's extraction of run A12 the same path has 6.14 ns of data delay
+and 0.44 ns of slack, and three things limit it:
+
+* The select from ``add_bank`` fans out to every south lane through a chain
+  of four sg13g2_buf_1 fanout buffers (1.0 ns) and a sg13g2_nor2_1 that
+  drives 60 fF with a slew of 0.78 ns (0.68 ns).
+* The lane adder's carry chain takes about 1.9 ns, and two wire buffers
+  carry its result to the pin edge of the bank (0.63 ns).
+* The bank's clock leads the adder's registers by 0.91 ns, which the path
+  loses in full.
+
+Stronger cells in the select fan-out would gain about 0.5 ns. A lead nearer
+the low end of the bank's window (0.49 ns at the slow corner) would gain up
+to 0.4 ns, at the cost of hold slack at the bank's address and data inputs.
+A register on the write data would remove the lead from the path, but it
+delays every delay-line write by one cycle and changes the schedule of the
+filter bank, so it is an RTL change that no report has asked for yet.
 
 The stage writes the leads it reached to ``reports/4_cts_sram_clocks.txt``.
 
@@ -279,51 +347,53 @@ leads of the routed block ranged from 0.77 to 1.31 ns (run B10). The routed
 repair therefore sets them again before it mends anything else.
 
 A planning session extracts the routed block (``flow/eco_plan.tcl``). For
-each macro it times every head cell of the branch (``sg13g2_buf_2`` to
-``sg13g2_buf_16``) on the extraction, and every chain of up to two cells
-after the driver (``sg13g2_buf_1``, ``sg13g2_buf_2`` and the three
-``sg13g2_dlygate4sd*_1``) on placement parasitics against the same head
-without a chain. It keeps the pairing that brings the leads over all
-interface registers nearest to 0.83 to 0.97 ns, which is the window less
-30 ps at both ends, as long as the hold slack at the macro inputs stays at
-50 ps or more. The plan is written to ``5_2_eco_plan.tcl`` and the expected
-leads to ``reports/5_2_eco_sram_clocks.txt``. The repair then builds the plan
-with every untouched cell locked, so that the branch drivers and their
-neighbours keep their places and wires.
+each macro it times the branch as routed on the extraction, and every chain
+of up to two cells after the driver (``sg13g2_buf_1``, ``sg13g2_buf_2`` and
+the three ``sg13g2_dlygate4sd*_1``) on placement parasitics against the same
+branch without a chain. It keeps the chain that brings the leads over all
+interface registers nearest to 0.83 to 0.97 ns, which is the stage's target
+less 30 ps at both ends, as long as the hold slack at the macro inputs stays
+at 50 ps or more. The plan is written to ``5_2_eco_plan.tcl`` and the
+expected leads to ``reports/5_2_eco_sram_clocks.txt``. The repair then
+builds the plan with every untouched cell locked, so that the branch drivers
+and their neighbours keep their places and wires.
 
-A macro can only be centred when its interface registers arrive within
-0.2 ns of each other. The registers of ``u_symbol_buffer`` spread over
-0.27 ns and those of ``u_context`` over 0.26 ns, and the low end sets the
-hold slack of the macro inputs, so these two macros keep leads above 1.0 ns
-at their latest registers. The lead of ``u_context`` is not changed at all,
-because any cell would take its hold slack below 50 ps.
+A trim can only move A_CLK later, by the chain, so a macro whose earliest
+interface register already sits below 0.8 ns keeps that lead. A new head
+cell could move it earlier, but the router then lays the branch of up to
+800 um again, and in run B11 the leads of ``u_pfb_bank0`` came out 0.13 ns
+below the plan for that reason. The plan therefore keeps every head cell
+and trims with the chain only, so that the leads it measures are the ones
+built. In run A12 the leads of ``u_symbol_buffer`` landed 40 to 48 ps below
+the plan and every other macro within 25 ps of it.
+
+A macro can only be centred in the 0.2 ns of the stage's target when its
+interface registers arrive within 0.2 ns of each other. Those of
+``u_symbol_buffer`` spread over 0.26 ns and those of ``u_context`` over
+0.25 ns on the extracted tree, although they lie within 0.08 ns on the
+placement estimate that the tree stage balances. Giving each macro's
+interface registers leaf clusters of their own beside its pin edge, on one
+tap, did not narrow the spread on the estimate either and widened it for
+five macros. The clock report therefore holds each lead to its macro's
+window (Macro clocks) and not to the stage's target.
 
 The table gives the leads that the clock report reads on the final database
-of run B11, at the slow corner over each macro's interface registers.
+of run A12 at the slow corner, and how many interface registers lie outside
+the target of 0.8 to 1.0 ns. Every lead lies within its macro's window.
 
-==========================  =====================================  ==================  ========
-macro                       trim                                   lead slow           outside
-==========================  =====================================  ==================  ========
-u_symbol_buffer             sg13g2_dlygate4sd1_1                   0.797 to 1.063 ns   20
-u_ifft_buf0                 head sg13g2_buf_4, sg13g2_buf_2        0.827 to 0.975 ns   0
-u_ifft_buf1                 head sg13g2_buf_4                      0.861 to 1.053 ns   9
-u_context                   none                                   1.012 to 1.267 ns   121
-u_pfb_bank0                 head sg13g2_buf_4, dlygate4sd1_1       0.735 to 0.875 ns   2
-u_pfb_bank1                 sg13g2_dlygate4sd1_1                   0.847 to 0.987 ns   0
-u_pfb_bank2                 sg13g2_buf_1                           0.870 to 0.928 ns   0
-u_pfb_bank3                 head sg13g2_buf_2, sg13g2_buf_1        0.854 to 0.912 ns   0
-u_pfb_coef                  head sg13g2_buf_8, dlygate4sd1_1       0.852 to 0.936 ns   0
-==========================  =====================================  ==================  ========
-
-Five macros lie within the window. The leads of ``u_pfb_bank0`` came out
-0.13 ns below the plan and those of ``u_ifft_buf0`` 0.05 ns below it,
-because a new head cell makes the router lay the branch of up to 800 um
-again, which the plan cannot foresee. Where only a chain was added, the
-leads landed within 30 ps of the plan. The two interface
-registers of ``u_pfb_bank0`` below 0.8 ns are read-data registers of
-``u_pfb_bank1`` (``rdata[10]`` and ``rdata[26]``), which reach the write data
-of bank 0 only through the lane adder. In B11 no SRAM input has less than
-0.140 ns of hold slack at the slow corner and 0.123 ns at the fast corner.
+==========================  =========================  ==================  ==================  ==============
+macro                       trim, A12                  lead, B11           lead, A12           outside target
+==========================  =========================  ==================  ==================  ==============
+u_symbol_buffer             sg13g2_dlygate4sd1_1       0.797 to 1.063 ns   0.791 to 1.049 ns   18
+u_ifft_buf0                 none                       0.827 to 0.975 ns   0.884 to 1.026 ns   21
+u_ifft_buf1                 none                       0.861 to 1.053 ns   0.773 to 0.967 ns   42
+u_context                   none                       1.012 to 1.267 ns   1.025 to 1.271 ns   121
+u_pfb_bank0                 sg13g2_buf_2               0.735 to 0.875 ns   0.869 to 1.009 ns   27
+u_pfb_bank1                 sg13g2_dlygate4sd1_1       0.847 to 0.987 ns   0.850 to 0.990 ns   0
+u_pfb_bank2                 sg13g2_buf_1               0.870 to 0.928 ns   0.868 to 0.927 ns   0
+u_pfb_bank3                 sg13g2_dlygate4sd1_1       0.854 to 0.912 ns   0.930 to 0.987 ns   0
+u_pfb_coef                  none                       0.852 to 0.936 ns   0.798 to 0.881 ns   4
+==========================  =========================  ==================  ==================  ==============
 
 Repair after the tree
 ~~~~~~~~~~~~~~~~~~~~~
