@@ -7,6 +7,8 @@ could show. Each row gives the failing case, its severity, the fix that the
 plan and the specification now carry, and the test or run that covers it.
 Rows R1 to R17 come from the review of the plan. Rows C1 to C5 come from a
 second reading of the plan and were checked against the design as it stands.
+Rows N1 to N11 come from a review of the specification, and rows M1 to M7
+from a review of the macro clock plan as it was changed after routing.
 
 Findings of the plan review
 ---------------------------
@@ -83,8 +85,9 @@ Findings of the plan review
      - An SRAM clock lead of 0.4 to 0.6 ns leaves the macros' input hold negative at
        the slow corner.
      - serious
-     - A lead of 0.8 to 1.0 ns at the slow corner, derived from the Liberty tables
-       (Lacewing-MCTX floorplan, Clock tree).
+     - A lead of 0.8 to 1.0 ns at the slow corner as the tree stage's target,
+       and a window for each macro derived from the slack of its paths at both
+       corners (Lacewing-MCTX floorplan, Macro clocks).
      - Sign-off hold at both corners and the hold-buffer share script.
    * - R10
      - The clk pin at the middle of the south edge sits under ``u_ifft_buf1``.
@@ -216,10 +219,10 @@ are the faults that review could show, with the change that followed.
        lead at both corners after the tree. The routed repair trims each branch
        on the extraction and keeps at least 50 ps of hold slack at the macro
        inputs (Lacewing-MCTX floorplan, Lead trim after routing).
-     - Clock report script (lead at both corners) and sign-off hold at both
-       corners. In run B11 sign-off hold at the SRAM inputs is +0.123 ns or
-       more, and the clock report still finds four macros with registers
-       outside the window.
+     - Clock report script (lead within each macro's window at both corners)
+       and sign-off hold at both corners. In run A13 every macro lies within
+       its window, with 7 ps to spare at the low end of ``u_symbol_buffer``
+       at the fast corner.
    * - N3
      - A burst word accepted 3 cycles before the strobe misses its write edge,
        becomes word 0 of the following timeslot, and shifts that carrier by one
@@ -284,3 +287,86 @@ are the faults that review could show, with the change that followed.
      - Stated: ignored, without PSLVERR.
      - APB unit test; apb run (writes to ID and to the read-only STATUS bits,
        read back).
+
+Review of the macro clock plan
+------------------------------
+
+The macro clock plan changed after routing: each SRAM's lead is held to a
+window derived from its paths instead of 0.8 to 1.0 ns, the routed repair
+trims the branches with delay chains only, and slew is mended on the
+extraction, which the B stepping reuses on its frozen tree. The changed plan
+was reviewed against the requirements alone, on the final database of run
+A13. Cases marked "run" were built and checked, the others were reasoned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - The low end of a window summed delays from the late arrivals at both
+       ends, but hold is checked from the early arrival at the launch
+       register. A delay cell after the clock driver of ``u_ifft_buf0``
+       passed the report at both corners while the timer read -0.094 ns of
+       hold at 60 ps (run).
+     - serious
+     - Each bound is now the lead at which the timer's slack of the path,
+       at 60 ps hold uncertainty, reaches its margin, so the derate and the
+       reconvergence credit are included (Lacewing-MCTX floorplan, Macro
+       clocks).
+     - Routed bad input of the clock report, which now fails with 137
+       registers below the window.
+   * - M2
+     - The high end of the delay-line banks used the late arrival of A_CLK,
+       but setup captures on the early one. Three delay cells in front of
+       A_DIN[2] of ``u_pfb_bank0`` passed the report while setup read
+       -0.023 ns (run).
+     - serious
+     - As M1, from the setup slack of each path.
+     - Routed bad input of the clock report, which now fails with 109
+       registers above the window.
+   * - M3
+     - The report accepts any SPEF without asking whether it belongs to the
+       database, and falls back to placement estimates with a note only. An
+       older extraction of the same block passed with 1,389 warnings (run).
+     - minor
+     - Open. ``make signoff`` passes the SPEF that the final stage wrote
+       beside the database. A check that every net of the database is
+       annotated is not written yet.
+     - Not covered.
+   * - M4
+     - The B database was not held to the windows.
+     - minor
+     - ``make checks-b`` runs the clock report on B.
+     - ``make signoff`` runs ``checks-b``.
+   * - M5
+     - Bounds rebuilt from the period would ignore a timing exception, so a
+       multicycle path into a macro without its hold adjustment would pass.
+       No such exception exists (reasoned).
+     - minor
+     - Covered by the fix of M1, since the timer's slack carries every
+       exception.
+     - Reasoning only.
+   * - M6
+     - The trim keeps 50 ps of hold slack at A's 40 ps uncertainty, which is
+       30 ps at 60 ps, and the built leads differ from the plan by up to
+       48 ps, so a trim could leave the B stepping short of hold. The guard
+       did not bind on A13 (reasoned).
+     - minor
+     - Open. The clock report on A and B fails such a case, and the B ECO
+       repairs hold at 60 ps.
+     - Clock report on A and B, sign-off hold of B.
+   * - M7
+     - After the slew mend, a driver net keeps its old extraction and the new
+       net has none, so the setup that the ECO reads before routing is
+       pessimistic (+0.07 ns against +0.32 ns after routing), and setup
+       repair could spend the change budget for nothing (run).
+     - minor
+     - Open. Setup repair in the ECO changed nothing in its runs, and its
+       figures after routing are read from a new extraction.
+     - ECO change report and sign-off of B.
+

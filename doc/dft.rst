@@ -166,10 +166,10 @@ It reports the following:
 
 The lead is the register clock arrival less the macro clock arrival, both late
 arrivals of the rising edge. Every lead must lie within its macro's window at
-each corner. The window is derived in the same session from the data delays
-and library times of every path between the macro and its interface
-registers, with the hold uncertainty of 60 ps that the B stepping applies and
-the flow's hold margin of 50 ps (Lacewing-MCTX floorplan, Macro clocks). The
+each corner. The window is derived in the same session from the timer's
+slack on every path between the macro and its interface registers, read with
+the hold uncertainty of 60 ps that the B stepping applies, and the flow's hold
+margin of 50 ps (Lacewing-MCTX floorplan, Macro clocks). The
 report prints the window of each macro with the path that sets each end, and
 fails when a lead lies outside it, when a window is empty or when a macro has
 no path to derive it from. Note that the write data of the filter-bank banks
@@ -235,8 +235,9 @@ Bad inputs
 ``make checks-selftest`` runs every check on a bad input and requires it to
 fail with the stated message. The bad databases and netlists are made from
 ``DB`` at run time, so that they follow the current design.
-The clock_slew cases need a routed database, so ``make clock-slew-selftest``
-runs them on the final database, and ``make signoff`` calls it.
+The clock_slew cases and the last two clock_report cases need a routed
+database, so ``make clock-slew-selftest`` runs them on the final database,
+and ``make signoff`` calls it.
 
 ==============  =====================================================  ============================
 check           bad input (tests/cases)                                expected failure
@@ -252,6 +253,10 @@ clock_report    the stock tree with the clock of u_pfb_bank2 taken     registers
 clock_slew      a routed database with one loaded tree buffer          over the limit
                 swapped for sg13g2_buf_1
 clock_slew      a routed database without its SPEF                     cannot read
+clock_report    a routed database with a delay cell after the clock    registers below the window
+                driver of u_ifft_buf0
+clock_report    a routed database with three delay cells in front of   registers above the window
+                A_DIN[2] of u_pfb_bank0
 eco_changes     hand-written DEF pairs with 4% added, a cell moved     each limit named
                 12 um, a removed cell, a moved flop and a truncated
                 file

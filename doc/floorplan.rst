@@ -220,52 +220,48 @@ and ends at a driver beside the macro, which keeps the slew at A_CLK near
 
 The lead L is the clock arrival at an interface register less the arrival at
 A_CLK, both late arrivals of the rising edge. Every timed path between an
-interface register and the macro bounds L through the data delay d of the
-path and the library time at its end:
+interface register and the macro bounds L, because its slack moves one for
+one with the lead of its register. A path into the macro gains hold slack and
+loses setup slack as L grows, and a read path does the opposite. Each path
+therefore bounds L at the lead where its slack reaches its margin:
 
-============================  =====  =========================
+============================  =====  ============================
 path                          check  bound
-============================  =====  =========================
-register to a macro input     hold   L >= h + u_B + m - d_min
-register to a macro input     setup  L <= T - u_s - s - d_max
-A_CLK to a capture register   setup  L >= d_max + s + u_s - T
-A_CLK to a capture register   hold   L <= d_min - h - u_B - m
-============================  =====  =========================
+============================  =====  ============================
+register to a macro input     hold   L >= L_path - (slack - m)
+register to a macro input     setup  L <= L_path + slack
+A_CLK to a capture register   setup  L >= L_path - slack
+A_CLK to a capture register   hold   L <= L_path + (slack - m)
+============================  =====  ============================
 
-The delay d runs from the launching clock pin to the end pin, so that a read
-path includes the clock to output of the macro. h and s are the hold and setup
-times that the timer applies at the end pin on that path. T is the period of
-7.10 ns, u_s the setup uncertainty of 0.21 ns, u_B the hold uncertainty of
-60 ps that the B stepping applies on its frozen tree and m the hold margin of
-50 ps (``HOLD_MARGIN``). The window of a macro is the intersection of the
-bounds of all its paths. Each bound is taken from the worst path of every
-pair of start and end, because the registers differ in their own leads.
-Paths from one macro to another carry no lead and are left to sign-off
-timing.
-
-Note that the window gives each register one lead, while the timer checks
-hold from the early arrival at the register to the late arrival at A_CLK.
-The 5% clock derate takes about 0.24 ns at the slow corner and 0.12 ns at the
-fast corner off the spare that the window shows at its low end, so sign-off
-hold remains the check of that end.
+L_path is the lead of the path's own register and slack the timer's slack of
+the path, read with the hold uncertainty of 60 ps that the B stepping applies
+on its frozen tree. m is the hold margin of 50 ps (``HOLD_MARGIN``). The
+bound is a property of the path alone, because L_path cancels against the
+lead inside the slack. Taken from the timer, it includes the 5% clock
+derate on both ends, the reconvergence credit and any exception. The window
+of a macro is the intersection of the bounds of all its paths, and each bound
+comes from the worst path of every pair of start and end, because the
+registers differ in their own leads. Paths from one macro to another carry
+no lead and are left to sign-off timing.
 
 ``make clock-report`` derives the windows on the extracted design at each
 corner and fails when a lead lies outside its macro's window, when a window
 is empty or when a macro has no path to derive it from. The windows of the
-final database of run A12 are:
+final database of run A13 are:
 
 ==========================  ==================  ==================
 macro                       slow                fast
 ==========================  ==================  ==================
-u_symbol_buffer             0.533 to 4.940 ns   0.272 to 1.750 ns
-u_ifft_buf0                 0.529 to 4.948 ns   0.250 to 1.753 ns
-u_ifft_buf1                 0.512 to 4.949 ns   0.263 to 1.753 ns
-u_context                   0.762 to 4.946 ns   0.352 to 1.752 ns
-u_pfb_bank0                 0.490 to 1.597 ns   0.257 to 1.749 ns
-u_pfb_bank1                 0.494 to 1.669 ns   0.258 to 1.748 ns
-u_pfb_bank2                 0.486 to 1.390 ns   0.257 to 1.749 ns
-u_pfb_bank3                 0.538 to 1.724 ns   0.274 to 1.749 ns
-u_pfb_coef                  0.451 to 4.920 ns   0.232 to 1.746 ns
+u_symbol_buffer             0.770 to 4.803 ns   0.388 to 1.691 ns
+u_ifft_buf0                 0.733 to 4.900 ns   0.342 to 1.732 ns
+u_ifft_buf1                 0.684 to 4.883 ns   0.325 to 1.725 ns
+u_context                   0.999 to 4.830 ns   0.468 to 1.701 ns
+u_pfb_bank0                 0.643 to 1.538 ns   0.328 to 1.724 ns
+u_pfb_bank1                 0.659 to 1.597 ns   0.335 to 1.717 ns
+u_pfb_bank2                 0.639 to 1.325 ns   0.328 to 1.720 ns
+u_pfb_bank3                 0.703 to 1.649 ns   0.351 to 1.716 ns
+u_pfb_coef                  0.579 to 4.871 ns   0.291 to 1.726 ns
 ==========================  ==================  ==================
 
 The low end is set by the hold of a macro input, and the same path sets it at
@@ -279,7 +275,7 @@ macro             low end                                high end, slow         
 ================  =====================================  ====================================  ===============
 u_symbol_buffer   addr_q[1] to A_ADDR[1]                 rdata[16]                             rdata[16]
 u_ifft_buf0       u_ifft.wdata[43] to A_DIN[43]          rdata[49]                             rdata[49]
-u_ifft_buf1       addr_q[4] to A_ADDR[4]                 rdata[27]                             rdata[27]
+u_ifft_buf1       u_ifft.wdata[28] to A_DIN[28]          rdata[46]                             rdata[46]
 u_context         u_modulator.context_wdata[28] to       rdata[22]                             rdata[22]
                   A_DIN[28]
 u_pfb_bank0       addr_q[2] to A_ADDR[2]                 u_pfb.u_north.add_bank to A_DIN[2]    rdata[12]
@@ -289,10 +285,14 @@ u_pfb_bank3       addr_q[1] to A_ADDR[1]                 u_pfb.u_south.add_bank 
 u_pfb_coef        u_pfb.apb_wdata_q[30] to A_DIN[30]     rdata[31]                             rdata[31]
 ================  =====================================  ====================================  ===============
 
-In run A12 every interface register lies within its macro's window at both
-corners. The least spare at the low end is that of u_symbol_buffer, 0.258 ns
-at the slow corner and 0.123 ns at the fast corner, and the least at the high
-end is that of u_pfb_bank2 at the slow corner, 0.463 ns.
+In run A13 every interface register lies within its macro's window at both
+corners. The low end has the least room. The earliest register of
+``u_symbol_buffer`` lies 22 ps above the low end at the slow corner and 7 ps
+above it at the fast corner, and that of ``u_context`` 26 ps and 27 ps above
+it, so their address and write data keep little more than the 50 ps margin
+of hold at 60 ps uncertainty. The B stepping must not slow the clocks of
+these registers or speed up their data. The high end has 0.40 ns of room or
+more, least on ``u_pfb_bank2`` at the slow corner.
 
 Note that the write data of the delay-line banks (A_DIN) is not registered
 in the wrapper. It comes from the lane adder, so the lead is taken from that

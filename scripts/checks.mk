@@ -151,9 +151,10 @@ clock-slew:
 	done; \
 	exit $$status
 
-# Clock slew on a weak tree buffer and without parasitics, each of which must fail
-# The bad database is made from a routed DB, so this runs after the flow and
-# not in checks-selftest.
+# Clock slew on a weak tree buffer and without parasitics, and the clock
+# report on a late macro clock and on slowed bank write data, each of which
+# must fail. The bad databases are made from a routed DB, so this runs after
+# the flow and not in checks-selftest.
 clock-slew-selftest:
 	mkdir -p $(CHECK_BAD)
 	@echo "selftest: clock_slew with sg13g2_buf_1 in place of a loaded tree buffer"
@@ -165,6 +166,17 @@ clock-slew-selftest:
 	$(CHECK_EXPECT_FAIL) "clock_slew: FAIL at fast/shift, cannot read" $(CHECK_BAD)/clock_slew_nospef.log \
 	  env DB=$(DB) SPEF=$(CHECK_BAD)/missing.spef CORNER=fast MODE=shift $(CHECK_OPENROAD) scripts/clock_slew.tcl
 	@echo "selftest: PASS, clock_slew rejected both bad inputs"
+	@echo "selftest: clock_report with a delay cell on the clock of u_ifft_buf0"
+	DB=$(DB) OUT=$(CHECK_BAD)/late_macro_clock.odb $(CHECK_OPENROAD) tests/cases/clock_report_bad/late_macro_clock.tcl
+	$(CHECK_EXPECT_FAIL) "u_ifft_buf0.u_macro FAIL, [1-9][0-9]* registers below the window" \
+	  $(CHECK_BAD)/clock_report_late.log \
+	  env DB=$(CHECK_BAD)/late_macro_clock.odb SPEF=$(SPEF) CORNER=slow $(CHECK_OPENROAD) scripts/clock_report.tcl
+	@echo "selftest: clock_report with slowed write data on u_pfb_bank0"
+	DB=$(DB) OUT=$(CHECK_BAD)/slow_write_data.odb $(CHECK_OPENROAD) tests/cases/clock_report_bad/slow_write_data.tcl
+	$(CHECK_EXPECT_FAIL) "u_pfb_bank0.u_macro FAIL, 0 registers below the window and [1-9][0-9]* above it" \
+	  $(CHECK_BAD)/clock_report_slow_data.log \
+	  env DB=$(CHECK_BAD)/slow_write_data.odb SPEF=$(SPEF) CORNER=slow $(CHECK_OPENROAD) scripts/clock_report.tcl
+	@echo "selftest: PASS, clock_report rejected both routed bad inputs"
 
 # Instances added, resized, removed and moved by the ECO
 A_DEF ?= build/flow/a/final.def
@@ -200,17 +212,13 @@ B_DB ?= build/flow/b/final.odb
 B_SPEF ?= $(dir $(B_DB))final.spef
 B_CHAINS ?= build/flow/a/reports/scan_chains.txt
 B_CHECK_OUT ?= build/scripts_b
-B_SDC := eco/func_b.sdc eco/shift_b.sdc
-B_CHECKS := scan-shift fourstate sram-inputs util hold-share clock-slew eco-changes
+B_CHECKS := scan-shift fourstate sram-inputs util hold-share clock-report clock-slew eco-changes
 checks-b:
 	@status=0; failed=; \
-	for sdc in $(B_SDC); do \
-	  test -e $$sdc || echo "checks-b: note, $$sdc is missing, so clock-slew times that mode without the B additions"; \
-	done; \
 	for check in $(B_CHECKS); do \
 	  echo "checks-b: running $$check on $(B_DB)"; \
 	  $(MAKE) --no-print-directory $$check DB=$(B_DB) SPEF=$(B_SPEF) CHAINS=$(B_CHAINS) CHECK_OUT=$(B_CHECK_OUT) \
-	    NETLIST= B_DEF=$(B_DEF) CLOCK_SLEW_SDC_EXTRA=eco/%_b.sdc CLOCK_SLEW_SDC_OPTIONAL=1 \
+	    NETLIST= B_DEF=$(B_DEF) CLOCK_SLEW_SDC_EXTRA=eco/%_b.sdc \
 	    || { status=1; failed="$$failed $$check"; }; \
 	done; \
 	if [ $$status -eq 0 ]; then echo "checks-b: PASS, $(B_CHECKS)"; else echo "checks-b: FAIL in$$failed"; fi; \

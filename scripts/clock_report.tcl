@@ -145,11 +145,12 @@ foreach {edge patterns} $interfaces {
 # Margins of the lead window
 # The hold uncertainty is that of the B stepping, which freezes the tree, and
 # the hold margin is the one that repair keeps (HOLD_MARGIN).
-set setup_uncertainty 0.21
+# Setup keeps the uncertainty of the constraints.
 set hold_uncertainty 0.06
 set hold_margin 0.05
-puts [format "clock_report: window margins, setup uncertainty %.3f ns, hold uncertainty %.3f ns, hold margin %.3f ns" \
-    $setup_uncertainty $hold_uncertainty $hold_margin]
+set_clock_uncertainty -hold $hold_uncertainty [all_clocks]
+puts [format "clock_report: window margins, hold uncertainty %.3f ns, hold margin %.3f ns, setup as constrained" \
+    $hold_uncertainty $hold_margin]
 
 proc ns {seconds} {
     return [expr {$seconds * 1e9}]
@@ -179,16 +180,19 @@ proc worst_paths {args} {
         set end_pin [$path_end pin]
         set end_cell [get_cells -of_objects $end_pin]
         lappend found [list $role [get_full_name $end_pin] [get_full_name $end_cell] \
-            [get_property $end_cell ref_name] [ns [$path_end margin]] \
-            [ns [$path_end data_arrival_time]] [ns [[$path_end target_clk] period]]]
+            [get_property $end_cell ref_name] [ns [$path_end slack]]]
     }
     return $found
 }
 
 # Derive the lead window of each SRAM and hold its interface registers to it
-# A register path bounds the lead through its data delay and the library
-# time at its end. Paths that start or end at another macro carry no lead,
-# so they are counted and left to sign-off timing.
+# A path's slack moves one for one with the lead of its register, so each
+# path bounds the lead at the value where its slack reaches its margin:
+# 0 for setup and the hold margin for hold, with the hold uncertainty of the
+# B stepping. The timer's slack carries the clock derate, the reconvergence
+# credit and any exception on the path, which a sum of delays would miss.
+# Paths that start or end at another macro carry no lead, so they are
+# counted and left to sign-off timing.
 set misses {}
 set start_time [clock milliseconds]
 foreach inst [$block getInsts] {
@@ -199,6 +203,7 @@ foreach inst [$block getInsts] {
     set macro [get_cells [string map {[ \\[ ] \\]} $name]]
     set macro_clock [get_pins -of_objects $macro -filter "lib_pin_name == A_CLK"]
     set macro_clock_name [get_full_name $macro_clock]
+    set macro_arrival [arrival $macro_clock]
     set inputs {}
     set outputs {}
     foreach pin [get_pins -of_objects $macro] {
@@ -234,28 +239,22 @@ foreach inst [$block getInsts] {
             }
             continue
         }
-        set launch $clock_pin($start_name)
-        set launch_name [get_full_name $launch]
-        set early [get_property $launch arrival_min_rise]
-        set late [get_property $launch arrival_max_rise]
+        set launch_name [get_full_name $clock_pin($start_name)]
+        set lead [expr {[arrival $clock_pin($start_name)] - $macro_arrival}]
         foreach found [worst_paths -from $start -to $inputs] {
-            lassign $found role end_name end_cell end_ref library_time arrival period
+            lassign $found role end_name end_cell end_ref slack
             if {$role eq "hold"} {
-                tighten bound low [expr {$library_time + $hold_uncertainty + $hold_margin - ($arrival - $early)}] \
-                    "hold of $launch_name to $end_name"
+                tighten bound low [expr {$lead - ($slack - $hold_margin)}] "hold of $launch_name to $end_name"
             } else {
-                tighten bound high [expr {$period - $setup_uncertainty - $library_time - ($arrival - $late)}] \
-                    "setup of $launch_name to $end_name"
+                tighten bound high [expr {$lead + $slack}] "setup of $launch_name to $end_name"
             }
             incr paths
         }
     }
 
     # Bound the lead by the read paths to the capture registers
-    set early [get_property $macro_clock arrival_min_rise]
-    set late [get_property $macro_clock arrival_max_rise]
     foreach found [worst_paths -from $macro_clock] {
-        lassign $found role end_name end_cell end_ref library_time arrival period
+        lassign $found role end_name end_cell end_ref slack
         if {![info exists clock_pin($end_cell)]} {
             if {$end_ref in $srams} {
                 incr between_macros
@@ -264,12 +263,11 @@ foreach inst [$block getInsts] {
             }
             continue
         }
+        set lead [expr {[arrival $clock_pin($end_cell)] - $macro_arrival}]
         if {$role eq "hold"} {
-            tighten bound high [expr {($arrival - $early) - $library_time - $hold_uncertainty - $hold_margin}] \
-                "hold of $macro_clock_name to $end_name"
+            tighten bound high [expr {$lead + ($slack - $hold_margin)}] "hold of $macro_clock_name to $end_name"
         } else {
-            tighten bound low [expr {($arrival - $late) + $library_time + $setup_uncertainty - $period}] \
-                "setup of $macro_clock_name to $end_name"
+            tighten bound low [expr {$lead - $slack}] "setup of $macro_clock_name to $end_name"
         }
         incr paths
     }
@@ -277,7 +275,6 @@ foreach inst [$block getInsts] {
     # Measure the lead over every interface register
     set cells [concat [get_fanin -to $inputs -startpoints_only -only_cells -flat] \
         [get_fanout -from $outputs -endpoints_only -only_cells -flat]]
-    set macro_arrival [arrival $macro_clock]
     set leads {}
     foreach register [registers $cells] {
         lappend leads [expr {[arrival $clock_pin($register)] - $macro_arrival}]
