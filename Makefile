@@ -41,6 +41,7 @@ bench:
 -include flow/backend.mk
 -include scripts/checks.mk
 -include flow/views.mk
+-include eco/eco.mk
 
 # Constraints and taps on the placed database
 early: place
