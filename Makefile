@@ -54,12 +54,25 @@ floorcheck: place
 
 ci: lint model bench floorcheck early checks checks-selftest
 
-# Full sign-off from a clean checkout to GDS, then the project's own checks
-signoff: gds
-	status=0; \
-	signoff run $(CONFIG) -j $(NUM_CORES) --record --out build/signoff/full || status=1; \
-	$(MAKE) -k checks clock-report clock-slew clock-slew-selftest antenna-strict DB=$(FLOW_OUT)/final.odb || status=1; \
-	$(MAKE) views-check || status=1; \
+# Full sign-off of both steppings from a clean checkout, with the project's checks
+# Every step runs even when an earlier one fails, and the verdicts of both
+# steppings close the output.
+CONFIG_B := signoff/lacewing_mctx_b.toml
+signoff: gds gds-b
+	mkdir -p build/signoff; status=0; \
+	signoff run $(CONFIG) -j $(NUM_CORES) --record --out build/signoff/full 2>&1 | tee build/signoff/full.log; \
+	test $${PIPESTATUS[0]} -eq 0 || status=1; \
+	$(MAKE) -k checks clock-report clock-slew clock-slew-selftest antenna-strict DB=$(FLOW_OUT)/final.odb \
+	  CHECK_OUT=build/scripts_a && echo "make signoff: A project checks PASS" > build/signoff/checks_a.log \
+	  || { status=1; echo "make signoff: A project checks FAIL" > build/signoff/checks_a.log; }; \
+	signoff run $(CONFIG_B) -j $(NUM_CORES) --record --out build/signoff/full_b 2>&1 | tee build/signoff/full_b.log; \
+	test $${PIPESTATUS[0]} -eq 0 || status=1; \
+	$(MAKE) checks-b && echo "make signoff: B project checks PASS" > build/signoff/checks_b.log \
+	  || { status=1; echo "make signoff: B project checks FAIL" > build/signoff/checks_b.log; }; \
+	$(MAKE) views-check && echo "make signoff: views of A and B PASS" > build/signoff/views.log \
+	  || { status=1; echo "make signoff: views of A and B FAIL" > build/signoff/views.log; }; \
+	grep -h "^SIGNOFF" build/signoff/full.log build/signoff/full_b.log; \
+	cat build/signoff/checks_a.log build/signoff/checks_b.log build/signoff/views.log; \
 	exit $$status
 
 clean:

@@ -1,19 +1,59 @@
 Lacewing-MCTX integration
 =========================
 
-``lacewing_mctx`` is placed in the chip as a hard block. It is routed and
-signed off at stepping A, carries its own clock trees and power grid, and
-leaves TopMetal2 to the chip. Every view that you need at the top is built
-from the block's final database with ``make views``.
+``lacewing_mctx`` is placed in the chip as a hard block. It carries its own
+clock trees and power grid and leaves TopMetal2 to the chip. It comes in two
+steppings of the same RTL, and every view that you need at the top is built
+for both with ``make views``.
+
+Steppings
+---------
+
+Stepping A is the block as placed, routed and signed off at 7.10 ns with a
+hold uncertainty of 40 ps and a transition limit of 1.2 ns. Stepping B is
+made from the routed A database by an ECO, after correlation on the previous
+stepping's silicon raised the hold uncertainty to 60 ps and cut the
+transition limit to 0.8 ns on every core net, clock nets and SRAM pins
+included. The ECO keeps the clock tree, the SRAM and pin placement, every
+flop and every cell of A in place, and adds or resizes buffers and logic
+cells only.
+
+================================  ===================================  ===================================
+item                              stepping A                           stepping B
+================================  ===================================  ===================================
+final database                    ``build/flow/a/final.odb``           ``build/flow/b/final.odb``
+made by                           ``make gds`` (``flow/``)             ``make gds-b`` (``eco/eco_b.tcl``
+                                                                       on A's final database and SPEF)
+views                             ``build/views/a/``                   ``build/views/b/``
+constraints                       ``constraints/func.sdc`` and         the same, each followed by
+                                  ``constraints/shift.sdc``            ``eco/func_b.sdc`` or
+                                                                       ``eco/shift_b.sdc``
+sign-off configuration            ``signoff/lacewing_mctx.toml``       ``signoff/lacewing_mctx_b.toml``
+================================  ===================================  ===================================
+
+From B on, every view of ``build/views/b/`` replaces the view of the same
+name in ``build/views/a/``. The abstract, the pins, the outline and the
+supplies are the same in both, so a chip floorplan made with A's abstract
+holds for B. The netlists, the timing models, the SPEF and the GDS change,
+and the constraints of B carry the larger hold uncertainty and the smaller
+transition limit.
+
+The ECO script (``eco/eco_b.tcl`` with ``eco/eco_common.tcl`` and its
+settings in ``eco/settings.mk``) is part of the hand-off. Sign-off of B
+proves the ECO netlist equal to A's synthesized netlist and checks that the
+clock tree, pins, outline, logic, placement and ports of A are kept (the
+equivalence and frozen checks of ``signoff/lacewing_mctx_b.toml``). Its
+figures are in the run records.
 
 Views
 -----
 
-``make views`` writes the views into ``build/views/``. You can point it at
-another database or folder with ``VIEWS_DB`` and ``VIEWS_OUT``, and the GDS
-is then taken from the database's folder. The views are built again only
-when the content of the database, the GDS, ``flow/views.tcl``, the
-constraints or the settings files has changed.
+``make views`` writes the views of A into ``build/views/a/`` and those of B
+into ``build/views/b/``. ``make views-one`` builds one set, for the database
+and folder that you give in ``VIEWS_DB`` and ``VIEWS_OUT``, and the GDS is
+then taken from the database's folder. The views are built again only when
+the content of the database, the GDS, ``flow/views.tcl``, the constraints or
+the settings files has changed.
 
 ===================================  ==========================================================
 file                                 contents
@@ -28,8 +68,8 @@ lacewing_mctx_slow_1p08V_125C.spef   extracted parasitics of the routed block, s
 lacewing_mctx_fast_1p32V_m40C.spef   extracted parasitics of the routed block, fast corner
 lacewing_mctx.v                      routed netlist without fill cells
 lacewing_mctx_pg.v                   the same netlist with VDD and VSS, for LVS of the chip
-lacewing_mctx_func.sdc               functional constraints with which the block was signed off
-lacewing_mctx_shift.sdc              scan shift constraints with which the block was signed off
+lacewing_mctx_func.sdc               functional constraints with which the stepping was signed off
+lacewing_mctx_shift.sdc              scan shift constraints with which the stepping was signed off
 lacewing_mctx_func_resolved.sdc      functional constraints as written back by the timer
 ===================================  ==========================================================
 
@@ -132,21 +172,22 @@ max_clock_tree_path). Budget the latest one at the top, so that the chip's
 clock reaches ``clk`` and ``pclk`` that much earlier than its own registers.
 
 The figures below were read from the timing views written from the final
-database of run B11. They are for the rising edge and count from the pin
+database of run A13. B keeps A's clock tree, so its views give the same
+insertion delays. They are for the rising edge and count from the pin
 with a 0.10 ns transition, without the 5% on-chip variation of the
 constraints.
 
 =========  ======  ==================  ==================  ==================  ==================
 clock      pin     earliest, slow      latest, slow        earliest, fast      latest, fast
 =========  ======  ==================  ==================  ==================  ==================
-core_clk   clk     0.89 ns             2.10 ns             0.43 ns             1.08 ns
+core_clk   clk     0.88 ns             2.09 ns             0.42 ns             1.08 ns
 apb_clk    pclk    0.48 ns             0.50 ns             0.23 ns             0.24 ns
 =========  ======  ==================  ==================  ==================  ==================
 
 The earliest core_clk sinks are the SRAM clock pins, which hang on early
 branches of the tree (Lacewing-MCTX floorplan, Macro clocks). Note that the
 data inputs are captured late in the tree, so the models ask for hold times
-of up to 1.30 ns at the slow corner and 0.67 ns at the fast corner on the
+of up to 1.33 ns at the slow corner and 0.68 ns at the fast corner on the
 core_clk inputs. These are met when the chip's clock arrives at ``clk``
 early by the latest insertion delay above.
 
@@ -198,8 +239,8 @@ Some of the views are only as good as the kit data behind them:
 Checking the views
 ------------------
 
-``make views-check`` builds the views if needed and then runs
-``scripts/check_views.py`` on them. The script reads every file back and
+``make views-check`` builds the views of both steppings if needed and then
+runs ``scripts/check_views.py`` on each set. The script reads every file back and
 fails on a missing file, a wrong macro name or size, a port of the RTL top
 missing from the abstract, the models or the netlists, an extra signal pin,
 missing supply pins, obstructions or clock pins, an iq output without a

@@ -53,6 +53,10 @@ puts -nonewline $sdc_file $sdc_text
 close $sdc_file
 set ::clock_tree_built 1
 read_sdc $views_sdc
+if {[info exists ::env(VIEWS_SDC_EXTRA)] && $::env(VIEWS_SDC_EXTRA) ne ""} {
+    read_sdc $::env(VIEWS_SDC_EXTRA)
+    puts "views: constraints of the stepping from $::env(VIEWS_SDC_EXTRA)"
+}
 set_input_transition 0.10 [get_ports {clk pclk}]
 
 # Extract this corner's parasitics

@@ -212,13 +212,13 @@ B_DB ?= build/flow/b/final.odb
 B_SPEF ?= $(dir $(B_DB))final.spef
 B_CHAINS ?= build/flow/a/reports/scan_chains.txt
 B_CHECK_OUT ?= build/scripts_b
-B_CHECKS := scan-shift fourstate sram-inputs util hold-share clock-report clock-slew eco-changes
+B_CHECKS := scan-shift fourstate sram-inputs util hold-share clock-report clock-slew eco-changes antenna-strict
 checks-b:
 	@status=0; failed=; \
 	for check in $(B_CHECKS); do \
 	  echo "checks-b: running $$check on $(B_DB)"; \
 	  $(MAKE) --no-print-directory $$check DB=$(B_DB) SPEF=$(B_SPEF) CHAINS=$(B_CHAINS) CHECK_OUT=$(B_CHECK_OUT) \
-	    NETLIST= B_DEF=$(B_DEF) CLOCK_SLEW_SDC_EXTRA=eco/%_b.sdc \
+	    NETLIST= B_DEF=$(B_DEF) GDS=$(dir $(B_DB))final.gds CLOCK_SLEW_SDC_EXTRA=eco/%_b.sdc \
 	    || { status=1; failed="$$failed $$check"; }; \
 	done; \
 	if [ $$status -eq 0 ]; then echo "checks-b: PASS, $(B_CHECKS)"; else echo "checks-b: FAIL in$$failed"; fi; \
