@@ -282,20 +282,26 @@ clock-report    FAIL, no clock tree yet
 Results on the final database
 -----------------------------
 
-The figures come from ``make signoff`` on the final database of run B11.
+The figures come from the project's checks on the final databases of run
+A13 (stepping A) and run E1 (stepping B).
 
-==============  ==============================================================
-check           result
-==============  ==============================================================
-scan-shift      PASS, 9 chains of 3,788 flops
-fourstate       PASS on the RTL and the netlist
-util            PASS, 60.1% of the core (start 54.0%)
-hold-share      PASS
-sram-inputs     PASS on the synthesized and the layout netlist
-clock-report    FAIL, leads of 0.735 to 1.267 ns at the slow corner, four
-                macros with registers outside 0.8 to 1.0 ns
-antenna-strict  PASS, 18 markers on two gates, ratios of 200.5 and 201.2
-==============  ==============================================================
+==============  ===================================  ===================================
+check           A13                                  E1
+==============  ===================================  ===================================
+scan-shift      PASS, 9 chains of 3,788 flops        PASS, 9 chains of 3,788 flops
+fourstate       PASS on the RTL and the netlist      PASS on the RTL and the netlist
+util            PASS, 60.1% of the core              PASS, 60.2% of the core
+hold-share      PASS, 0.42%                          PASS, 0.42%
+sram-inputs     PASS on the synthesized and the      PASS on the synthesized and the
+                layout netlist                       layout netlist
+clock-report    PASS at both corners, least room     PASS at both corners, least room
+                7 ps (u_symbol_buffer, fast)         6 ps (u_symbol_buffer, fast)
+clock-slew      PASS, worst 0.395 ns at slow         PASS, worst 0.395 ns at slow
+antenna-strict  PASS, 28 markers, ratio 201.2 at     PASS, 28 markers, ratio 201.2 at
+                most                                 most
+eco-changes     not applicable                       PASS, 134 added and resized
+                                                     (0.34%), no cell of A moved
+==============  ===================================  ===================================
 
 What the checks leave out
 -------------------------
@@ -308,9 +314,9 @@ What the checks leave out
 - The four-state test drives idle inputs only. It does not show that the
   datapath is free of X with carriers enabled, and it relies on the preset
   coefficients.
-- The clock report has not yet passed on a whole database. On the routed
-  database of run B11 five of the nine macros lie within the lead window at
-  every interface register, and the report fails on the other four.
+- The clock report reads whatever SPEF it is given and does not check that
+  the SPEF belongs to the database. ``make signoff`` gives it the SPEF that
+  the final stage wrote beside the database.
 - The SRAM input check does not look at glitches on the combinational write
   data of the filter-bank banks, which settle after the clock edge that
   launches them.

@@ -298,6 +298,9 @@ Note that the write data of the delay-line banks (A_DIN) is not registered
 in the wrapper. It comes from the lane adder, so the lead is taken from that
 path. In run B11 sign-off read its worst setup path from
 ``u_pfb.u_south.add_bank`` to A_DIN of u_pfb_bank2, with 0.05 ns to spare.
+In run A13 it reads +0.183 ns on that path, second only to
+``u_pfb.u_north.add_bank`` to ``u_output.held_q[2]`` (+0.148 ns). The gain
+over B11 was not traced to a single change.
 On the flow's extraction of run A12 the same path has 6.14 ns of data delay
 and 0.44 ns of slack, and three things limit it:
 

@@ -57,6 +57,6 @@ instances removed from a copy of the GDS, the check fails as it must::
     gds check: the GDS has 135234 fewer vias than the DEF
     gds check: FAIL
 
-``routed.png`` shows the routed block (now run B11, drawn from its GDS by
+``routed.png`` shows the routed block (now run A13, drawn from its GDS by
 ``flow/plot_route.py``): Metal2 blue, Metal3 green, Metal4 yellow, Metal5
 red and the TopMetal1 straps grey.
