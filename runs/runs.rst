@@ -67,6 +67,9 @@ B10  fourth full sign-off, of B9                  sign-off, PASS     +0.041 ns  
 C1   make signoff, clean checkout of 9bb1ae8      sign-off, PASS     +0.041 ns   0.000 ns    +0.057 ns  0         0      603,870 um2          backend_05_clean_checkout.rst
 B11  SRAM clock trim in the routed repair         sign-off, PASS     +0.074 ns   0.000 ns    +0.055 ns  0         0      603,960 um2          backend_06_lead_trim.rst
 C2   make signoff, clean checkout of 0a0011a      sign-off, PASS     +0.074 ns   0.000 ns    +0.055 ns  0         0      603,965 um2          backend_06_lead_trim.rst
+A12  chain-only trim, slew repair on extraction  sign-off, FAIL     -0.165 ns   -0.196 ns   +0.056 ns  0         0      604,090 um2          backend_07_lead_windows.rst
+A13  slew mended without repair_design           sign-off, PASS     +0.148 ns   0.000 ns    +0.056 ns  0         0      604,139 um2          backend_07_lead_windows.rst
+E1   stepping B by ECO on A13                     sign-off, PASS     +0.137 ns   0.000 ns    +0.036 ns  0         0      605,810 um2          backend_09_stepping_b.rst
 ===  ===========================================  =================  ==========  ==========  =========  ========  =====  ===================  ==========================
 
 The B4 antenna nets are mended inside the route stage, which B3 did not yet
@@ -80,3 +83,13 @@ from a clean checkout with ``make signoff`` and gave the same figures. B11
 is C1 with the SRAM clock trim added to the routed repair, and its figures
 are sign-off's own. C2 rebuilt B11 from a clean checkout with ``make
 signoff`` and recorded its figures in ``runs/signoff.csv``.
+
+A12 and A13 change only the routed repair of B11, so they were rebuilt from
+the routed database of B11 and not from a clean checkout. Their figures and
+those of E1 are sign-off's own, and A13 and E1 were recorded in
+``runs/signoff.csv`` by runs of their own with ``--record``. E1 reads hold at
+the B stepping's 60 ps uncertainty, all others at 40 ps. No clean-checkout
+``make signoff`` of A13 and E1 has been run.
+
+The release runs of A13 and E1 with ``signoff run --release`` are in
+``release_1_0.rst``.

@@ -3,16 +3,33 @@ lacewing_mctx-a,bench_active_carriers,16
 lacewing_mctx-a,bench_cycles,37352
 lacewing_mctx-a,bench_sample_interval_max_cycles,11
 lacewing_mctx-a,bench_sample_interval_min_cycles,11
-lacewing_mctx-a,cell_area_um2,603965
+lacewing_mctx-a,cell_area_um2,604139
 lacewing_mctx-a,core_area_um2,1.75112e+06
 lacewing_mctx-a,die_area_um2,1.82495e+06
 lacewing_mctx-a,excepted_endpoints,332
 lacewing_mctx-a,exceptions,24
-lacewing_mctx-a,hold_slack_ns,0.055101
+lacewing_mctx-a,hold_slack_ns,0.055718
 lacewing_mctx-a,max_delays_ns,67.1
 lacewing_mctx-a,period_ns,7.1
-lacewing_mctx-a,power_mw,56.5902
-lacewing_mctx-a,setup_slack_ns,0.073999
+lacewing_mctx-a,power_mw,56.5501
+lacewing_mctx-a,setup_slack_ns,0.148118
 lacewing_mctx-a,synth_cells,34953
 lacewing_mctx-a,timed_endpoints,17341
-lacewing_mctx-a,wire_length_um,2.02283e+06
+lacewing_mctx-a,wire_length_um,2.02248e+06
+lacewing_mctx-b,bench_active_carriers,16
+lacewing_mctx-b,bench_cycles,37352
+lacewing_mctx-b,bench_sample_interval_max_cycles,11
+lacewing_mctx-b,bench_sample_interval_min_cycles,11
+lacewing_mctx-b,cell_area_um2,605808
+lacewing_mctx-b,core_area_um2,1.75112e+06
+lacewing_mctx-b,die_area_um2,1.82495e+06
+lacewing_mctx-b,excepted_endpoints,332
+lacewing_mctx-b,exceptions,24
+lacewing_mctx-b,hold_slack_ns,0.035698
+lacewing_mctx-b,max_delays_ns,67.1
+lacewing_mctx-b,period_ns,7.1
+lacewing_mctx-b,power_mw,56.5815
+lacewing_mctx-b,setup_slack_ns,0.13716
+lacewing_mctx-b,synth_cells,34953
+lacewing_mctx-b,timed_endpoints,17341
+lacewing_mctx-b,wire_length_um,2.02336e+06

@@ -1,0 +1,35 @@
+Release 1.0
+===========
+
+Release 1.0 holds stepping A (run A13) and stepping B (run E1). Each was
+signed off in a whole run with ``--record``, which wrote the figures of
+``runs/signoff.csv``, and then in a run with ``--release``, which applies
+the release bars and compares the figures with that record::
+
+    signoff run signoff/lacewing_mctx.toml --release -j 6
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS lacewing_mctx-a: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+    signoff run signoff/lacewing_mctx_b.toml --release -j 6
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS lacewing_mctx-b: 31 passed; not applicable: rebuilt, levels, faults
+
+===================  ==================  ==================
+figure               A13                 E1
+===================  ==================  ==================
+setup WNS            +0.148 ns           +0.137 ns
+hold WNS             +0.056 ns (40 ps)   +0.036 ns (60 ps)
+cell area            604,139 um2         605,808 um2
+wire length          2.022 m             2.023 m
+power, workload      56.55 mW            56.58 mW
+===================  ==================  ==================
+
+The project's checks passed on both final databases (Lacewing-MCTX test
+checks, Results on the final database), and ``make views-check`` passed on
+the views of both.
+
+What was not run: ``make signoff`` from a clean checkout of the release
+commit. A13 was rebuilt from the routed database of B11, whose earlier
+stages are unchanged since the clean-checkout run C2, and E1 from A13. The
+two sign-off runs and the checks above were started one by one, not by
+``make signoff``.

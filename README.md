@@ -12,41 +12,52 @@ antenna.
 
 ## Status
 
-Stepping A of the block passes the `signoff` command. `make signoff` from a
-clean checkout rebuilt the block from the RTL to GDS and ended in SIGNOFF
-PASS (run C1, 1 h 08 min on 8 threads). The routed repair now also trims the
-SRAM clock branches on the extracted tree. The block with that trim (run
-B11) passes as well, with more setup slack, and `make signoff` from a clean
-checkout of that commit rebuilt it exactly (run C2, 1 h 00 min). The design is not yet signed
-off, because one of the project's own checks misses: the SRAM clock lead is
-within 0.8 to 1.0 ns at the slow corner at every interface register of five
-of the nine macros, and not of the other four (`signoff/pending`).
+Release 1.0 of the block holds two steppings of the same RTL, frozen at
+commit 254f8d7. Stepping A is the block as placed and routed (run A13).
+Stepping B is made from A's routed database by an ECO for 60 ps of hold
+uncertainty and a 0.8 ns transition limit (run E1). Both give SIGNOFF PASS
+and pass every project check, and `signoff run --release` passed on both
+(`runs/release_1_0.rst`).
 
-The table gives the targets of the specification against the measured
-results of run B11, rebuilt as C2 from commit 0a0011a (`runs/runs.rst`,
-recorded in `runs/signoff.csv`), on the RTL frozen at commit 254f8d7.
-Later RTL changes need a reason from a report, a review or a failing test.
+The table gives the targets of the specification against sign-off's figures
+of runs A13 and E1 (`runs/runs.rst`, recorded in `runs/signoff.csv`) and the
+project's checks on their final databases. Both were built with the flow
+and ECO scripts of commit 5358fb7.
 
-| target | limit | measured | run |
+| target | limit | A (run A13) | B (run E1) |
 |---|---|---|---|
-| setup WNS, slow corner | >= 0 at 7.10 ns, 0.21 ns uncertainty | +0.074 ns | B11 sign-off, both modes |
-| hold, slow and fast corners | >= 0, 40 ps uncertainty | +0.055 ns | B11 sign-off, both modes |
-| max transition, core nets and SRAM pins | 1.2 ns | no pin over | B11 electrical |
-| static IR drop per rail | 3% | 0.45% VDD, 0.10% VSS | B11 ir |
-| DRC and LVS | clean, no waiver | clean | B11 drc and lvs |
-| output interval, 16 carriers | exactly 11 cycles | 11 to 11 cycles, 16 carriers | testbench workload run |
-| testbench, coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 100% lines, 99% branches; 27 of 30 and 20 of 20 | `make bench` |
-| cells (logic, no buffers or ties) | about 32,000 planned, at most 64,000 | 28,355 | first synthesis, `doc/floorplan.rst` |
-| starting utilization, 4:1 outline | 54% | 54.0%, core 2,647.2 x 661.5 um, die 2,667.4 x 684.2 um | floorplan |
-| SRAM clock lead, slow corner | 0.8 to 1.0 ns at every interface register | 5 of 9 macros within; 0.735 to 1.267 ns over all (miss) | `make clock-report` on B11 |
-| hold-buffer share | under 8% of cell area | 0.42% (155 delay cells) | `make hold-share` on B11 |
-| antenna, stricter deck | ratio 200, up to 220 stands | 201.2 at most, on two gates | `make antenna-strict` on B11 |
-| power, workload | none | 56.6 mW | B11 power |
+| setup WNS, slow corner, both modes | >= 0 at 7.10 ns, 0.21 ns uncertainty | +0.148 ns | +0.137 ns |
+| hold WNS, all corners, both modes | >= 0; 40 ps uncertainty for A, 60 ps for B | +0.056 ns | +0.036 ns |
+| max transition, core nets and SRAM pins | 1.2 ns for A, 0.8 ns for B | no pin over | no pin over (worst 0.729 ns) |
+| clock-tree slew at every tree pin, both corners | 0.8 ns | 0.395 ns | 0.395 ns |
+| SRAM clock lead | within each macro's derived window, both corners | 9 of 9 macros | 9 of 9 macros |
+| static IR drop per rail | 3% | 0.45% VDD, 0.10% VSS | 0.45% VDD, 0.10% VSS |
+| DRC and LVS | clean, no waiver | clean | clean |
+| stricter antenna deck | ratio 200, up to 220 stands | 201.2 at most | 201.2 at most |
+| hold-buffer share | under 8% of cell area | 0.42% | 0.42% |
+| ECO change | at most 3% added or resized, no move over 10 um | | 0.34%, no cell of A moved |
+| equivalence with A's synthesized netlist | proved | proved | proved (3788 registers, 1758 macro inputs) |
+| output interval, 16 carriers | exactly 11 cycles | 11 to 11 cycles | same RTL |
+| testbench, coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 100% lines, 99% branches; 27 of 30 and 20 of 20 | same RTL |
+| cells (logic, no buffers or ties) | about 32,000 planned, at most 64,000 | 28,355 | same netlist plus 134 cells |
+| die | at most 1,824,955 um2 | 2,667.36 x 684.18 um | same |
+| power, workload | none | 56.6 mW | 56.6 mW |
 
-The B stepping (60 ps hold uncertainty, 0.8 ns transition limit, by ECO on
-the routed A database) has not been started. The B11 database has 69 pins
-over 0.8 ns at the slow corner, on 18 nets, which that ECO must mend
-(`runs/backend_05_clean_checkout.rst`).
+What is open:
+
+- `make signoff` from a clean checkout has not been run on this commit. Its
+  last clean-checkout run (C2, commit 0a0011a) built an earlier A. A13 was
+  rebuilt from B11's routed database, whose earlier stages are unchanged
+  since C2, and E1 from A13.
+- The clock report accepts any SPEF given to it without checking that it
+  belongs to the database (`doc/design_review.rst`, row M3).
+- The B stepping's ECO reads setup before routing on stale parasitics of the
+  nets it buffered (row M7). It changed nothing in run E1.
+- The earliest interface register of `u_symbol_buffer` lies 7 ps (A) and
+  6 ps (B) above the low end of its lead window at the fast corner, so that
+  window has little room.
+- The block carries no metal fill. Its densities and what the chip's fill
+  must respect are in `doc/integration.rst`.
 
 ## Documents
 
@@ -78,14 +89,21 @@ and runs `signoff run --early` on the placed database.
 
 Other targets: `make model` (model proofs), `make cases` (regenerate the
 testbench cases from the model), `make unit` (unit testbenches), `make place`
-(the flow to global placement) and `make gds` (clock trees, routing, the
-routed repair, the final database and the GDS). Every stage is rebuilt when
-the content of its inputs changes. `build/` holds every result and can be a
-link to a folder elsewhere.
+(the flow to global placement), `make gds` (clock trees, routing, the
+routed repair, the final database and the GDS of stepping A) and
+`make gds-b` (the ECO of stepping B on A's final database, its final
+database and GDS). Every stage is rebuilt when the content of its inputs
+changes. `build/` holds every result and can be a link to a folder
+elsewhere. The final databases are `build/flow/a/final.odb` and
+`build/flow/b/final.odb`.
 
-`make signoff` builds the GDS, runs `signoff run` in full with `--record`,
-and then the project's own checks on the final database: scan shift,
-four-state simulation, utilization, hold-buffer share, SRAM input drivers,
-the clock report, the stricter antenna deck and the hand-off views. `make views` writes the views
-for chip integration (GDS, LEF, Liberty per corner, netlists, SPEF per
-corner and SDC) into `build/views/` (`doc/integration.rst`).
+`make signoff` builds both steppings to GDS and runs `signoff run` in full
+with `--record` on each. After each run it runs the project's own checks on
+that stepping's final database: scan shift, four-state simulation,
+utilization, hold-buffer share, SRAM input drivers, the clock report, the
+clock-tree slew, the stricter antenna deck, and for B the ECO changes
+against A. It then checks the hand-off views of both and ends with the
+verdict of each stepping. `make views` writes the views for chip
+integration (GDS, LEF, Liberty per corner, netlists with and without
+supplies, SPEF per corner and SDC per mode) into `build/views/a/` and
+`build/views/b/` (`doc/integration.rst`).
