@@ -28,8 +28,19 @@ The project's checks passed on both final databases (Lacewing-MCTX test
 checks, Results on the final database), and ``make views-check`` passed on
 the views of both.
 
+``make signoff`` was then run on the working tree of commit 209decd, in
+which every stage was up to date, so it rebuilt nothing and ran both
+sign-offs with ``--record``, every project check and the views check in
+70 min on 8 threads. The record it wrote equals the one above, and it ended
+with::
+
+    SIGNOFF PASS lacewing_mctx-a: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS lacewing_mctx-b: 30 passed; not applicable: rebuilt, levels, faults, record
+    make signoff: A project checks PASS
+    make signoff: B project checks PASS
+    make signoff: views of A and B PASS
+
 What was not run: ``make signoff`` from a clean checkout of the release
-commit. A13 was rebuilt from the routed database of B11, whose earlier
-stages are unchanged since the clean-checkout run C2, and E1 from A13. The
-two sign-off runs and the checks above were started one by one, not by
-``make signoff``.
+commit, which rebuilds both steppings from the RTL (about 4 hours). A13 was
+rebuilt from the routed database of B11, whose earlier stages are unchanged
+since the clean-checkout run C2, and E1 from A13.

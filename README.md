@@ -48,7 +48,9 @@ What is open:
 - `make signoff` from a clean checkout has not been run on this commit. Its
   last clean-checkout run (C2, commit 0a0011a) built an earlier A. A13 was
   rebuilt from B11's routed database, whose earlier stages are unchanged
-  since C2, and E1 from A13.
+  since C2, and E1 from A13. `make signoff` on the up-to-date working tree
+  of commit 209decd ran both sign-offs, every check and the views in 70 min
+  and passed (`runs/release_1_0.rst`).
 - The clock report accepts any SPEF given to it without checking that it
   belongs to the database (`doc/design_review.rst`, row M3).
 - The B stepping's ECO reads setup before routing on stale parasitics of the
