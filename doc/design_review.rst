@@ -334,10 +334,15 @@ A13. Cases marked "run" were built and checked, the others were reasoned.
        database, and falls back to placement estimates with a note only. An
        older extraction of the same block passed with 1,389 warnings (run).
      - minor
-     - Open. ``make signoff`` passes the SPEF that the final stage wrote
-       beside the database. A check that every net of the database is
-       annotated is not written yet.
-     - Not covered.
+     - Fixed. The clock report and the clock-slew check fail on any warning
+       of the timer while reading the SPEF, on a routed net without
+       parasitics and on a net whose parasitics lack some of its pins. The
+       two routed bad inputs that edit the database now take the edited
+       nets' routing off and are extracted by the report. A SPEF of other
+       routing of the same nets and pins would still pass.
+     - Routed bad inputs: a SPEF without one routed clock net, and one that
+       gives that net's parasitics to a net the database lacks
+       (``make clock-slew-selftest``).
    * - M4
      - The B database was not held to the windows.
      - minor

@@ -152,7 +152,13 @@ Clock report
 ``scripts/clock_report.tcl`` loads one corner in each OpenROAD session, reads
 ``constraints/func.sdc`` and propagates the clocks. It reads parasitics from
 ``SPEF=`` if given, extracts them from a routed database, or else estimates
-them from placement and says so. It fails at once while a clock port still
+them from placement and says so. A SPEF, given or extracted, must belong to
+the database (``scripts/spef_match.tcl``): the report fails on any warning
+of the timer while reading it (a net or pin that the database lacks), on any
+net that has routing but no parasitics, and on any net whose parasitics lack
+some of its pins. Nets without routing (floating outputs, unread inputs, and
+nets that an edit left unrouted) are not counted. The clock-slew check reads
+its SPEF in the same way. It fails at once while a clock port still
 drives more than 16 pins, which means that the tree has not been built.
 
 It reports the following:
@@ -253,10 +259,19 @@ clock_report    the stock tree with the clock of u_pfb_bank2 taken     registers
 clock_slew      a routed database with one loaded tree buffer          over the limit
                 swapped for sg13g2_buf_1
 clock_slew      a routed database without its SPEF                     cannot read
+clock_slew      the routed database's SPEF with one clock net's        does not match the database
+                parasitics given to a net the database lacks
+                (``clock_report_bad/stale_spef.py``)
 clock_report    a routed database with a delay cell after the clock    registers below the window
-                driver of u_ifft_buf0
+                driver of u_ifft_buf0, the branch's routing taken
+                off, extracted by the report
 clock_report    a routed database with three delay cells in front of   registers above the window
-                A_DIN[2] of u_pfb_bank0
+                A_DIN[2] of u_pfb_bank0, the net's routing taken off,
+                extracted by the report
+clock_report    the routed database's SPEF without the parasitics of   does not match the database
+                one routed clock net (``stale_spef.py``)
+clock_report    the routed database's SPEF with one clock net's        does not match the database
+                parasitics given to a net the database lacks
 eco_changes     hand-written DEF pairs with 4% added, a cell moved     each limit named
                 12 um, a removed cell, a moved flop and a truncated
                 file
@@ -314,9 +329,11 @@ What the checks leave out
 - The four-state test drives idle inputs only. It does not show that the
   datapath is free of X with carriers enabled, and it relies on the preset
   coefficients.
-- The clock report reads whatever SPEF it is given and does not check that
-  the SPEF belongs to the database. ``make signoff`` gives it the SPEF that
-  the final stage wrote beside the database.
+- The clock report and the clock-slew check ask that a SPEF names only nets
+  and pins of the database and annotates every routed net with all its pins.
+  They do not compare the routing itself, so a SPEF extracted from other
+  routing of the same nets and pins would pass. ``make signoff`` gives them
+  the SPEF that the final stage wrote beside the database.
 - The SRAM input check does not look at glitches on the combinational write
   data of the filter-bank banks, which settle after the clock edge that
   launches them.

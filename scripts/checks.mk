@@ -151,10 +151,13 @@ clock-slew:
 	done; \
 	exit $$status
 
-# Clock slew on a weak tree buffer and without parasitics, and the clock
-# report on a late macro clock and on slowed bank write data, each of which
-# must fail. The bad databases are made from a routed DB, so this runs after
-# the flow and not in checks-selftest.
+# Clock slew on a weak tree buffer, without parasitics and with parasitics of
+# a net the database lacks; the clock report on a late macro clock, on slowed
+# bank write data, on a SPEF that leaves out a routed net and on one that
+# names a net the database lacks. Each must fail. The bad inputs are made
+# from a routed DB and its SPEF, so this runs after the flow and not in
+# checks-selftest. The edited databases have the edited nets' routing taken
+# off, and the clock report extracts them itself (SPEF= left empty).
 clock-slew-selftest:
 	mkdir -p $(CHECK_BAD)
 	@echo "selftest: clock_slew with sg13g2_buf_1 in place of a loaded tree buffer"
@@ -165,18 +168,31 @@ clock-slew-selftest:
 	@echo "selftest: clock_slew without a SPEF"
 	$(CHECK_EXPECT_FAIL) "clock_slew: FAIL at fast/shift, cannot read" $(CHECK_BAD)/clock_slew_nospef.log \
 	  env DB=$(DB) SPEF=$(CHECK_BAD)/missing.spef CORNER=fast MODE=shift $(CHECK_OPENROAD) scripts/clock_slew.tcl
-	@echo "selftest: PASS, clock_slew rejected both bad inputs"
+	@echo "selftest: clock_slew with the parasitics of one clock net under a name the database lacks"
+	python3 tests/cases/clock_report_bad/stale_spef.py $(SPEF) $(CHECK_BAD)
+	$(CHECK_EXPECT_FAIL) "clock_slew: FAIL at slow/func, .* does not match the database: [1-9][0-9]* SPEF lines" \
+	  $(CHECK_BAD)/clock_slew_foreign.log \
+	  env DB=$(DB) SPEF=$(CHECK_BAD)/foreign_net.spef CORNER=slow MODE=func $(CHECK_OPENROAD) scripts/clock_slew.tcl
+	@echo "selftest: PASS, clock_slew rejected its three bad inputs"
 	@echo "selftest: clock_report with a delay cell on the clock of u_ifft_buf0"
 	DB=$(DB) OUT=$(CHECK_BAD)/late_macro_clock.odb $(CHECK_OPENROAD) tests/cases/clock_report_bad/late_macro_clock.tcl
 	$(CHECK_EXPECT_FAIL) "u_ifft_buf0.u_macro FAIL, [1-9][0-9]* registers below the window" \
 	  $(CHECK_BAD)/clock_report_late.log \
-	  env DB=$(CHECK_BAD)/late_macro_clock.odb SPEF=$(SPEF) CORNER=slow $(CHECK_OPENROAD) scripts/clock_report.tcl
+	  env DB=$(CHECK_BAD)/late_macro_clock.odb SPEF= CORNER=slow $(CHECK_OPENROAD) scripts/clock_report.tcl
 	@echo "selftest: clock_report with slowed write data on u_pfb_bank0"
 	DB=$(DB) OUT=$(CHECK_BAD)/slow_write_data.odb $(CHECK_OPENROAD) tests/cases/clock_report_bad/slow_write_data.tcl
 	$(CHECK_EXPECT_FAIL) "u_pfb_bank0.u_macro FAIL, 0 registers below the window and [1-9][0-9]* above it" \
 	  $(CHECK_BAD)/clock_report_slow_data.log \
-	  env DB=$(CHECK_BAD)/slow_write_data.odb SPEF=$(SPEF) CORNER=slow $(CHECK_OPENROAD) scripts/clock_report.tcl
-	@echo "selftest: PASS, clock_report rejected both routed bad inputs"
+	  env DB=$(CHECK_BAD)/slow_write_data.odb SPEF= CORNER=slow $(CHECK_OPENROAD) scripts/clock_report.tcl
+	@echo "selftest: clock_report on a SPEF without one routed clock net"
+	$(CHECK_EXPECT_FAIL) "clock_report: FAIL, .* does not match the database: 1 routed nets without parasitics" \
+	  $(CHECK_BAD)/clock_report_missing_net.log \
+	  env DB=$(DB) SPEF=$(CHECK_BAD)/missing_net.spef CORNER=slow $(CHECK_OPENROAD) scripts/clock_report.tcl
+	@echo "selftest: clock_report on a SPEF that names a net the database lacks"
+	$(CHECK_EXPECT_FAIL) "clock_report: FAIL, .* does not match the database: [1-9][0-9]* SPEF lines" \
+	  $(CHECK_BAD)/clock_report_foreign_net.log \
+	  env DB=$(DB) SPEF=$(CHECK_BAD)/foreign_net.spef CORNER=fast $(CHECK_OPENROAD) scripts/clock_report.tcl
+	@echo "selftest: PASS, clock_report rejected its four routed bad inputs"
 
 # Instances added, resized, removed and moved by the ECO
 A_DEF ?= build/flow/a/final.def

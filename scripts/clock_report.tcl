@@ -55,18 +55,27 @@ foreach net [$block getNets] {
         break
     }
 }
-if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
-    if {[catch {read_spef $::env(SPEF)} message]} {
-        puts "clock_report: FAIL, cannot read $::env(SPEF): $message"
+# A SPEF, given or extracted, must belong to the database.
+source $project/scripts/spef_match.tcl
+proc read_spef_or_fail {spef} {
+    set problems [read_matching_spef $spef]
+    foreach problem $problems {
+        puts "clock_report: $problem"
+    }
+    if {[llength $problems]} {
+        puts "clock_report: FAIL, $spef does not match the database: [lindex $problems 0]"
         exit 1
     }
+}
+if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+    read_spef_or_fail $::env(SPEF)
     puts "clock_report: parasitics from $::env(SPEF)"
 } elseif {$routed} {
     set spef [file rootname $db_file].$corner.spef
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
     write_spef $spef
-    read_spef $spef
+    read_spef_or_fail $spef
     puts "clock_report: parasitics extracted to $spef"
 } else {
     estimate_parasitics -placement

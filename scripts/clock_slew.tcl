@@ -66,8 +66,14 @@ foreach file $sdc_files {
     puts "clock_slew: constraints from $file"
 }
 set_propagated_clock [all_clocks]
-if {[catch {read_spef $spef} message]} {
-    fail "cannot read $spef: $message"
+# The SPEF must belong to the database.
+source $project/scripts/spef_match.tcl
+set problems [read_matching_spef $spef]
+foreach problem $problems {
+    puts "clock_slew: $problem"
+}
+if {[llength $problems]} {
+    fail "$spef does not match the database: [lindex $problems 0]"
 }
 puts "clock_slew: parasitics from $spef"
 

@@ -14,7 +14,11 @@ foreach iterm [[$clock_pin getNet] getITerms] {
         set driver [$iterm getInst]
     }
 }
+set branch [$clock_pin getNet]
 sram_trim_insert $clock_pin sg13g2_dlygate4sd2_1 late_macro_clock $driver
+# The branch's routing no longer fits its pins: take it off, as an ECO does
+# before routing again, so that an extraction of this database matches it.
+odb::dbWire_destroy [$branch getWire]
 puts "late_macro_clock: sg13g2_dlygate4sd2_1 after [$driver getName]"
 write_db $::env(OUT)
 puts "late_macro_clock: wrote $::env(OUT)"

@@ -14,10 +14,13 @@ foreach iterm [[$data_pin getNet] getITerms] {
         set driver [$iterm getInst]
     }
 }
+# The data net's routing no longer fits its pins: take it off, as an ECO does
+# before routing again, so that an extraction of this database matches it.
+odb::dbWire_destroy [[$data_pin getNet] getWire]
 for {set index 0} {$index < 3} {incr index} {
-    set cell [sram_trim_insert $data_pin sg13g2_dlygate4sd1_1 slow_write_data_$index $driver]
+    set cell [sram_trim_insert $data_pin sg13g2_dlygate4sd2_1 slow_write_data_$index $driver]
     [[$cell findITerm X] getNet] setSigType SIGNAL
 }
-puts "slow_write_data: three sg13g2_dlygate4sd1_1 in front of [$macro getName]/A_DIN\[2\]"
+puts "slow_write_data: three sg13g2_dlygate4sd2_1 in front of [$macro getName]/A_DIN\[2\]"
 write_db $::env(OUT)
 puts "slow_write_data: wrote $::env(OUT)"
