@@ -375,3 +375,44 @@ A13. Cases marked "run" were built and checked, the others were reasoned.
        figures after routing are read from a new extraction.
      - ECO change report and sign-off of B.
 
+
+Findings after release 1.0
+--------------------------
+
+These were found after release 1.0 by measuring the views and by a build
+that went wrong. Cases marked "run" were built and checked, the others were
+reasoned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - The timing models were written with the sg13g2_buf_4 driving cell of
+       the constraints on every data input, so its delay was counted into
+       the inputs' setup and hold and the chip's own driver would add it
+       again. A13's models written with it gave input hold values up to
+       31 ps lower at the fast corner and 142 ps lower at the slow one than
+       those written without it (run), which hides hold misses at the top.
+     - serious
+     - The views take the driving cell off every input and give each a
+       0.10 ns transition, as the clock ports already had.
+     - View check: no driving cell and an input transition in the resolved
+       constraints, with a planted bad file.
+   * - H2
+     - Two makes on one build folder at once wrote a stage's new hash into
+       the same file, so one of them moved a mixed hash into place and the
+       placement of A was built again (run; it came out the same and
+       nothing after it was rebuilt). A missing input file also gave a hash
+       without an error, since the pipe's status was that of the last
+       command.
+     - minor
+     - The new hash is written to a file named by the shell's process id,
+       and the pipe fails when an input can't be read.
+     - A missing input now stops the hash (run). The race itself was not
+       played again.

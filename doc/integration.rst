@@ -209,11 +209,17 @@ tool finds in the timer (``at_mean_arrival``), so they can only be read
 where that helper is available. The resolved file was written by the timer
 from the functional constraints after that search. Every port delay in it
 names the chosen register clock pin (``-reference_pin``), so it needs
-nothing but the netlist. In the resolved file ``clk`` and ``pclk`` have a
-0.10 ns input transition in place of the sg13g2_buf_4 driving cell of the
-original, because the timing models were written that way.
-``write_timing_model`` would otherwise add the delay of that buffer to every
-arc.
+nothing but the netlist. In the resolved file every input, ``clk`` and
+``pclk`` included, has a 0.10 ns input transition in place of the
+sg13g2_buf_4 driving cell of the original, because the timing models were
+written that way. ``write_timing_model`` would otherwise count the delay of
+that buffer into the models: at a clock port into every arc, at a data input
+into its setup and hold, so that the chip's own driver would add it a second
+time. Written with the driving cell on the data inputs, A13's models gave
+input hold values up to 31 ps lower at the fast corner and 142 ps lower at
+the slow one than the models written without it, which would hide hold
+misses at the top. The view check fails on a resolved file with a driving
+cell.
 
 The timing models describe the functional mode only. To time scan shift at
 the top, use the netlist and the SPEF with ``lacewing_mctx_shift.sdc``.
@@ -231,9 +237,9 @@ Some of the views are only as good as the kit data behind them:
   delay.
 * The timing models are nominal, without the 5% derate of the block's
   constraints. Apply the chip's own on-chip variation to them.
-* Setup and hold at the inputs are single values for the sg13g2_buf_4 drive
-  that the constraints assume at every data input. The clock-to-output
-  tables cover loads from 0.001 to 1.2 pF.
+* Setup and hold at the inputs are single values for a 0.10 ns transition at
+  the port, with no driver delay in them: the chip's own driver and wire
+  come on top. The clock-to-output tables cover loads from 0.001 to 1.2 pF.
 * The abstract carries no antenna figures for its pins.
 
 Checking the views

@@ -22,10 +22,12 @@ place: $(FLOW_OUT)/3_place.odb
 # Content hashes of each stage's inputs
 # A hash file is rewritten only when its content changes, so make rebuilds a
 # stage when what it reads has changed, not when a file was merely touched.
+# The new hash goes to a file named by the shell's process id, so that two
+# makes on one build folder can't mix their halves and garble the hash.
 define flow_hash
 	@mkdir -p $(@D)/logs
-	@sha256sum $(1) | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@set -o pipefail; new=$@.new.$$$$; sha256sum $(1) | sha256sum > $$new || { rm -f $$new; exit 1; }; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 $(FLOW_OUT)/synth.hash: flow-force

@@ -34,18 +34,22 @@ read_db $::env(VIEWS_DB)
 puts "views: read $::env(VIEWS_DB) at the $corner corner"
 
 # Read the functional constraints with the tree built
-# write_timing_model adds the clock port's driving cell to every arc, so the
-# buffer is kept off clk and pclk and they get a plain transition instead.
+# write_timing_model counts an input's driving cell into the model: at a
+# clock port into every arc, at a data input into its setup and hold. The
+# chip's own driver then adds its delay a second time, which hides hold at
+# the top (input hold up to 31 ps short at the fast corner and 142 ps at the
+# slow one, comparing A13's views written both ways). So the sg13g2_buf_4 of the
+# constraints is taken off every input, and every input gets a plain
+# transition instead.
 set sdc_file [open $project/constraints/func.sdc]
 set sdc_text [read $sdc_file]
 close $sdc_file
 set driver_line {set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]}
-set data_driver_line {set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]}
 if {[string first $driver_line $sdc_text] < 0} {
-    puts "views: FAIL, no '$driver_line' in constraints/func.sdc to keep off the clock ports"
+    puts "views: FAIL, no '$driver_line' in constraints/func.sdc to take off the inputs"
     exit 1
 }
-set sdc_text [string map [list $driver_line $data_driver_line] $sdc_text]
+set sdc_text [string map [list $driver_line "# $driver_line (taken off for the timing models)"] $sdc_text]
 file mkdir $out/logs
 set views_sdc $out/logs/func_views_$corner.sdc
 set sdc_file [open $views_sdc w]
@@ -57,7 +61,7 @@ if {[info exists ::env(VIEWS_SDC_EXTRA)] && $::env(VIEWS_SDC_EXTRA) ne ""} {
     read_sdc $::env(VIEWS_SDC_EXTRA)
     puts "views: constraints of the stepping from $::env(VIEWS_SDC_EXTRA)"
 }
-set_input_transition 0.10 [get_ports {clk pclk}]
+set_input_transition 0.10 [all_inputs]
 
 # Extract this corner's parasitics
 define_process_corner -ext_model_index 0 X

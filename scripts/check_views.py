@@ -346,6 +346,18 @@ def run_checks(folder, die, ports):
             clocks = [clock for clock in CLOCK_PINS.values() if not re.search(rf"create_clock\s+-name\s+{clock}\b", text)]
             check(not clocks, f"{DESIGN}{view}: creates core_clk and apb_clk"
                   + (f", not {', '.join(clocks)}" if clocks else ""))
+    # The timing models were written from the resolved constraints. A driving
+    # cell there is counted into the models' arcs and added again by the
+    # chip's own driver.
+    view = "_func_resolved.sdc"
+    if present[view]:
+        with open(path[view]) as handle:
+            text = handle.read()
+        drivers = re.findall(r"^\s*set_driving_cell\b.*$", text, re.M)
+        check(not drivers, f"{DESIGN}{view}: no driving cell on any input"
+              + (f", found {len(drivers)}, first: {drivers[0].strip()}" if drivers else ""))
+        check(re.search(r"^\s*set_input_transition\b", text, re.M) is not None,
+              f"{DESIGN}{view}: an input transition in place of the driving cell")
     return result.misses
 
 
