@@ -45,6 +45,36 @@ clock tree, pins, outline, logic, placement and ports of A are kept (the
 equivalence and frozen checks of ``signoff/lacewing_mctx_b.toml``). Its
 figures are in the run records.
 
+Release 1.0
+-----------
+
+Release 1.0 holds stepping A as built in run A13 and stepping B as built in
+run E1. ``make signoff`` from a clean checkout rebuilds both from the RTL,
+runs ``signoff run`` with ``--record`` on each, runs the project's checks on
+each final database, builds and checks the views of both, and ends with the
+verdict of each. It was run on clean checkouts of commit 338cae9 (run C3)
+and commit 2942902 (run C4), at 8 threads, in about two hours each, and
+ended both times with SIGNOFF PASS for A and B, every project check passed
+and the views of both checked. Both runs rebuilt A13 and E1 exactly (the
+same final DEF of each stepping, and sign-off records equal to those of A13
+and E1). ``signoff run --release`` passed on both steppings.
+
+==================================  ======================  ======================
+sign-off figure (run C4)            stepping A              stepping B
+==================================  ======================  ======================
+setup WNS, slow corner, both modes  +0.148 ns               +0.137 ns
+hold WNS, all corners, both modes   +0.056 ns at 40 ps      +0.036 ns at 60 ps
+static IR drop, VDD                 0.45%                   0.45%
+DRC and LVS                         clean                   clean
+cell area, without macros           604,139 um2             605,808 um2
+power, workload                     56.55 mW                56.58 mW
+==================================  ======================  ======================
+
+The views of C4 differ from those of C3 in the timing models and the
+resolved constraints only: C4 writes them without a driving cell on any
+input (Modes and constraints). Take the views from a build of commit
+2942902 or later.
+
 Views
 -----
 

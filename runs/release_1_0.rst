@@ -40,7 +40,9 @@ with::
     make signoff: B project checks PASS
     make signoff: views of A and B PASS
 
-What was not run: ``make signoff`` from a clean checkout of the release
-commit, which rebuilds both steppings from the RTL (about 4 hours). A13 was
-rebuilt from the routed database of B11, whose earlier stages are unchanged
-since the clean-checkout run C2, and E1 from A13.
+``make signoff`` from clean checkouts then rebuilt both steppings from the
+RTL: run C3 on commit 338cae9, as release 1.0 landed, and run C4 on commit
+2942902, which changes only the SPEF check of the clock report and the clock-slew
+check, the timing models and the stage hashes. Both ended with SIGNOFF PASS
+for A and B, every project check passed and the views of both checked,
+and both rebuilt A13 and E1 exactly (Back end 10).

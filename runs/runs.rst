@@ -70,6 +70,8 @@ C2   make signoff, clean checkout of 0a0011a      sign-off, PASS     +0.074 ns  
 A12  chain-only trim, slew repair on extraction  sign-off, FAIL     -0.165 ns   -0.196 ns   +0.056 ns  0         0      604,090 um2          backend_07_lead_windows.rst
 A13  slew mended without repair_design           sign-off, PASS     +0.148 ns   0.000 ns    +0.056 ns  0         0      604,139 um2          backend_07_lead_windows.rst
 E1   stepping B by ECO on A13                     sign-off, PASS     +0.137 ns   0.000 ns    +0.036 ns  0         0      605,810 um2          backend_09_stepping_b.rst
+C3   make signoff, clean checkout of 338cae9      sign-off, PASS     +0.148 ns   0.000 ns    +0.056 ns  0         0      604,139 um2          backend_10_clean_checkout.rst
+C4   make signoff, clean checkout of 2942902      sign-off, PASS     +0.148 ns   0.000 ns    +0.056 ns  0         0      604,139 um2          backend_10_clean_checkout.rst
 ===  ===========================================  =================  ==========  ==========  =========  ========  =====  ===================  ==========================
 
 The B4 antenna nets are mended inside the route stage, which B3 did not yet
@@ -88,8 +90,13 @@ A12 and A13 change only the routed repair of B11, so they were rebuilt from
 the routed database of B11 and not from a clean checkout. Their figures and
 those of E1 are sign-off's own, and A13 and E1 were recorded in
 ``runs/signoff.csv`` by runs of their own with ``--record``. E1 reads hold at
-the B stepping's 60 ps uncertainty, all others at 40 ps. No clean-checkout
-``make signoff`` of A13 and E1 has been run.
+the B stepping's 60 ps uncertainty, all others at 40 ps.
+
+C3 and C4 ran ``make signoff`` from clean checkouts of the release commit
+and of the commit after it, and rebuilt A and B from the RTL. The C3 and C4
+rows give stepping A; their B figures equal those of E1. Both rebuilt A13
+and E1 exactly: the final DEF of each stepping is the same byte for byte,
+and sign-off's records equal those of A13 and E1.
 
 The release runs of A13 and E1 with ``signoff run --release`` are in
 ``release_1_0.rst``.

@@ -17,12 +17,18 @@ commit 254f8d7. Stepping A is the block as placed and routed (run A13).
 Stepping B is made from A's routed database by an ECO for 60 ps of hold
 uncertainty and a 0.8 ns transition limit (run E1). Both give SIGNOFF PASS
 and pass every project check, and `signoff run --release` passed on both
-(`runs/release_1_0.rst`).
+(Release 1.0, in `runs/`).
+
+`make signoff` from a clean checkout rebuilt both steppings from the RTL,
+signed both off with `--record`, ran every project check and checked the
+views of both, and passed: run C3 on commit 338cae9 in 113 min and run C4
+on commit 2942902 in 118 min, at 8 threads (Back end 10, in `runs/`). Both
+rebuilt A13 and E1 exactly: the same final DEF of each stepping, and
+sign-off records equal to those of A13 and E1.
 
 The table gives the targets of the specification against sign-off's figures
-of runs A13 and E1 (`runs/runs.rst`, recorded in `runs/signoff.csv`) and the
-project's checks on their final databases. Both were built with the flow
-and ECO scripts of commit 5358fb7.
+of runs A13 and E1 (Runs, recorded in `runs/signoff.csv`), which runs C3 and
+C4 gave again, and the project's checks on their final databases.
 
 | target | limit | A (run A13) | B (run E1) |
 |---|---|---|---|
@@ -45,21 +51,23 @@ and ECO scripts of commit 5358fb7.
 
 What is open:
 
-- `make signoff` from a clean checkout has not been run on this commit. Its
-  last clean-checkout run (C2, commit 0a0011a) built an earlier A. A13 was
-  rebuilt from B11's routed database, whose earlier stages are unchanged
-  since C2, and E1 from A13. `make signoff` on the up-to-date working tree
-  of commit 209decd ran both sign-offs, every check and the views in 70 min
-  and passed (`runs/release_1_0.rst`).
-- The clock report accepts any SPEF given to it without checking that it
-  belongs to the database (`doc/design_review.rst`, row M3).
 - The B stepping's ECO reads setup before routing on stale parasitics of the
-  nets it buffered (row M7). It changed nothing in run E1.
+  nets it buffered (Lacewing-MCTX design review, row M7). It changed
+  nothing in run E1.
+- The lead trim of A keeps 50 ps of hold slack at A's 40 ps uncertainty,
+  which is 30 ps at B's 60 ps (row M6). It did not bind on A13, and B's
+  hold passed at 60 ps.
+- The clock report and the clock-slew check refuse a SPEF that names nets
+  or pins the database lacks or leaves a routed net out (row M3), but a
+  SPEF of other routing of the same nets and pins would still pass.
 - The earliest interface register of `u_symbol_buffer` lies 7 ps (A) and
   6 ps (B) above the low end of its lead window at the fast corner, so that
   window has little room.
+- The B ECO repeats some of A's routed-repair steps (antenna rounds, cell
+  bookkeeping, final stage) instead of sharing them, since moving them into
+  a shared file would change A's hashed inputs and rebuild A.
 - The block carries no metal fill. Its densities and what the chip's fill
-  must respect are in `doc/integration.rst`.
+  must respect are in Lacewing-MCTX integration, Fill and density.
 
 ## Documents
 
@@ -108,4 +116,4 @@ against A. It then checks the hand-off views of both and ends with the
 verdict of each stepping. `make views` writes the views for chip
 integration (GDS, LEF, Liberty per corner, netlists with and without
 supplies, SPEF per corner and SDC per mode) into `build/views/a/` and
-`build/views/b/` (`doc/integration.rst`).
+`build/views/b/` (Lacewing-MCTX integration, Views).
