@@ -84,5 +84,6 @@ timing models without a driving cell on any input.
 What was not run
 ----------------
 
-``signoff run --release`` was not run again on C3 or C4. Its runs on A13
-and E1 (Release 1.0) compared the same figures that C3 and C4 recorded.
+``signoff run --release`` was not run inside the clones of C3 and C4. It
+was run again in the working tree, whose final databases are the same, and
+passed on both steppings (Release 1.0).

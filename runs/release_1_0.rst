@@ -46,3 +46,16 @@ RTL: run C3 on commit 338cae9, as release 1.0 landed, and run C4 on commit
 check, the timing models and the stage hashes. Both ended with SIGNOFF PASS
 for A and B, every project check passed and the views of both checked,
 and both rebuilt A13 and E1 exactly (Back end 10).
+
+``signoff run --release`` was run again on both steppings in the working
+tree of commit dab0c31, whose final databases are those of C4, and passed::
+
+    signoff run signoff/lacewing_mctx.toml --release -j 6
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS lacewing_mctx-a: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+    signoff run signoff/lacewing_mctx_b.toml --release -j 6
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS lacewing_mctx-b: 31 passed; not applicable: rebuilt, levels, faults
