@@ -49,8 +49,10 @@ early: place
 
 # Floorplan and scan targets on the placed database
 floorcheck: place
-	$(PYTHON) scripts/check_floorplan.py build/flow/a
+	$(PYTHON) scripts/check_floorplan.py $(FLOW_OUT)
 	$(PYTHON) scripts/check_floorplan.py --expect-fail tests/cases/floorplan_bad
+	$(PYTHON) scripts/check_floorplan.py --expect-fail tests/cases/floorplan_utilization_bad
+	$(PYTHON) scripts/check_floorplan.py --expect-fail tests/cases/floorplan_outline_bad
 
 ci: lint model bench floorcheck early checks checks-selftest
 

@@ -13,11 +13,23 @@ Everything below is built by ``make synth``, ``make floorplan`` and ``make
 place``, and the figures are those of the current RTL. The settings named in
 capitals live in the flow's settings file (``flow/settings.mk``).
 
-Size
-----
+Outline
+-------
 
-The core is sized from the synthesized netlist, once the ABC buffers are
-removed and every flip-flop has been swapped for its scan twin.
+The die and the core are fixed at the figures of release 1.0, which the
+floorplan stage reads from ``DIE_AREA`` and ``CORE_AREA``. A new netlist
+therefore moves neither the macros nor the pins nor the power grid, all of
+which are derived from the outline.
+
+======  =====================================  ========================
+area    lower left to upper right (um)         size (um)
+======  =====================================  ========================
+die     0, 0 to 2,667.36, 684.18               2,667.36 x 684.18
+core    10.08, 11.34 to 2,657.28, 672.84       2,647.2 x 661.5
+======  =====================================  ========================
+
+The figures were derived from the netlist of release 1.0, once the ABC
+buffers were removed and every flip-flop had been swapped for its scan twin.
 
 =================================  ================
 quantity                           value
@@ -36,11 +48,25 @@ included, the core must be (497,233 + 448,398) / 0.54 = 1,751,000 um2. A
 4:1 outline of that area is 661.5 um high (175 rows of 3.78 um) and
 2,647.2 um wide (5,515 sites of 0.48 um). The die adds 10.08 um on the east
 and west and 11.34 um on the north and south, which is whole sites and rows
-and leaves the pins clear of the core. The die is 2,667.36 x 684.18 um.
+and leaves the pins clear of the core.
 
 The logic came out 11% below the planned 32,000 cells. Repair at placement
 adds about 4,000 buffers, which raises the cell utilization of the core to
 about 56%.
+
+The floorplan stage still measures the starting area of every netlist, cells
+and macros after tie repair, buffer removal and scan replacement, and keeps
+it with the database. ``make floorcheck`` divides that area by the fixed core
+area of 1,751,122.8 um2 and fails when the result lies more than 3 points
+from 54% (``CORE_UTILIZATION_TOLERANCE`` and ``CORE_UTILIZATION``). Three
+points is about 52,500 um2, a tenth of the synthesized cell area, and a
+netlist that moves further needs its outline planned again. The check also
+fails when the die or the core of the placed database differs from the
+settings. In run F1 it read a starting utilization of 54.00% (945,631 um2).
+
+Run F1 built stepping A from the fixed outline on 8 threads. Its floorplan
+database and its final DEF, database and netlist are byte for byte those of
+release 1.0, so the fixed figures change nothing in the layout.
 
 Macro placement
 ---------------

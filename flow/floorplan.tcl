@@ -69,7 +69,7 @@ puts [exec cat $flow_out/reports/cell_count.txt]
 # that the starting utilization includes the scan flops.
 source $project/flow/scan_replace.tcl
 
-# Size the core from the synthesized area
+# Measure the starting area
 set std_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -82,18 +82,14 @@ foreach inst [$block getInsts] {
     }
 }
 set start_area [expr {$std_area + $macro_area}]
-set core_area [expr {$start_area / ($setting(CORE_UTILIZATION) / 100.0)}]
+
+# Lay out the fixed die and core
 set row_height 3.78
 set site_width 0.48
-set core_height [expr {$row_height * round(sqrt($core_area / $setting(CORE_ASPECT_RATIO)) / $row_height)}]
-set core_width [expr {$site_width * round($core_area / $core_height / $site_width)}]
-set margin_x [expr {$site_width * ceil($setting(CORE_MARGIN) / $site_width)}]
-set margin_y [expr {$row_height * ceil($setting(CORE_MARGIN) / $row_height)}]
-set core_x1 [expr {$margin_x + $core_width}]
-set core_y1 [expr {$margin_y + $core_height}]
-initialize_floorplan -site CoreSite \
-    -die_area [list 0 0 [expr {$core_x1 + $margin_x}] [expr {$core_y1 + $margin_y}]] \
-    -core_area [list $margin_x $margin_y $core_x1 $core_y1]
+lassign $setting(CORE_AREA) margin_x margin_y core_x1 core_y1
+set core_width [expr {$core_x1 - $margin_x}]
+set core_height [expr {$core_y1 - $margin_y}]
+initialize_floorplan -site CoreSite -die_area $setting(DIE_AREA) -core_area $setting(CORE_AREA)
 puts [format "core %.2f x %.2f um, start utilization %.1f%%" $core_width $core_height \
     [expr {100.0 * $start_area / ($core_width * $core_height)}]]
 

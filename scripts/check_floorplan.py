@@ -32,6 +32,10 @@ PIN_SIDES = [
 ]
 
 
+class InputError(Exception):
+    pass
+
+
 def read_settings(path):
     settings = {}
     with open(path) as handle:
@@ -40,6 +44,25 @@ def read_settings(path):
             if found:
                 settings[found.group(1)] = found.group(2)
     return settings
+
+
+# Numbers of a setting, such as the four corners of DIE_AREA
+def setting_numbers(settings, name, count):
+    try:
+        numbers = [float(word) for word in settings[name].split()]
+    except (KeyError, ValueError):
+        raise InputError(f"no numeric {name} in the settings")
+    if len(numbers) != count:
+        raise InputError(f"{name} holds {len(numbers)} numbers, {count} expected")
+    return numbers
+
+
+def same_box(first, second):
+    return all(abs(a - b) < 0.0005 for a, b in zip(first, second))
+
+
+def box_text(box):
+    return " ".join(f"{value:.2f}" for value in box)
 
 
 # Facts from the database, run inside openroad -python
@@ -262,13 +285,28 @@ def run_checks(facts, settings):
           f"(target {CORE_CHAINS} and {APB_CHAINS})")
 
     print("outline")
+    fixed_die = setting_numbers(settings, "DIE_AREA", 4)
+    fixed_core = setting_numbers(settings, "CORE_AREA", 4)
+    check(same_box(facts["die"], fixed_die), f"die {box_text(facts['die'])} um (DIE_AREA {box_text(fixed_die)})")
+    check(same_box(core, fixed_core), f"core {box_text(core)} um (CORE_AREA {box_text(fixed_core)})")
     aspect = core_width / core_height
     check(abs(aspect - TARGET_ASPECT) <= 0.02 * TARGET_ASPECT,
           f"core {core_width:.2f} x {core_height:.2f} um, aspect {aspect:.3f}")
-    start_area = (facts["start_cell_area"] or 0) + (facts["start_macro_area"] or 0)
-    utilization = 100.0 * start_area / (core_width * core_height)
-    check(abs(utilization - float(settings["CORE_UTILIZATION"])) <= 1.0,
-          f"starting utilization {utilization:.1f}% with macros")
+
+    # Hold the netlist to the utilization that sized the fixed core
+    # The start area is the one the floorplan stage keeps with the database:
+    # every cell and macro after tie repair, buffer removal and scan
+    # replacement.
+    if facts.get("start_cell_area") is None or facts.get("start_macro_area") is None:
+        raise InputError("no start_cell_area or start_macro_area in the database")
+    start_area = facts["start_cell_area"] + facts["start_macro_area"]
+    fixed_area = (fixed_core[2] - fixed_core[0]) * (fixed_core[3] - fixed_core[1])
+    utilization = 100.0 * start_area / fixed_area
+    target = float(settings["CORE_UTILIZATION"])
+    tolerance = setting_numbers(settings, "CORE_UTILIZATION_TOLERANCE", 1)[0]
+    check(abs(utilization - target) <= tolerance,
+          f"starting utilization {utilization:.2f}% ({start_area:,.0f} of {fixed_area:,.0f} um2, "
+          f"target {target:g}% within {tolerance:g} points)")
 
     print("macros")
     macros = facts["macros"]
@@ -436,7 +474,11 @@ def main():
         facts = json.load(handle)
     settings = read_settings(settings_path)
     print(f"checking {facts.get('database', design)} against {os.path.relpath(settings_path, ROOT)}")
-    misses = run_checks(facts, settings)
+    try:
+        misses = run_checks(facts, settings)
+    except InputError as error:
+        print(f"check_floorplan: {error}")
+        return 2
     print(f"floorplan check: {misses} miss{'es' if misses != 1 else ''}")
     if args.expect_fail:
         print("floorplan check: rejected as expected" if misses else "floorplan check: accepted a case that must fail")

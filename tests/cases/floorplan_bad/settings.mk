@@ -4,9 +4,17 @@
 export REMOVE_ABC_BUFFERS = 1
 
 # Floorplan
+# The die and core are fixed at the figures of release 1.0, so that a new
+# netlist can't move the pins, macros or grid. The floorplan check holds the
+# starting utilization of every new netlist to CORE_UTILIZATION within
+# CORE_UTILIZATION_TOLERANCE points. Three points is about 52,500 um2, a
+# tenth of the synthesized cell area, and a netlist that moves further needs
+# its outline planned again.
+export DIE_AREA = 0 0 2667.36 684.18
+export CORE_AREA = 10.08 11.34 2657.28 672.84
 export CORE_UTILIZATION = 54
+export CORE_UTILIZATION_TOLERANCE = 3
 export CORE_ASPECT_RATIO = 4
-export CORE_MARGIN = 10
 export MACRO_CHANNEL = 40
 export STACK_GAP = 80
 export MACRO_HALO = 5
