@@ -8,7 +8,9 @@ plan and the specification now carry, and the test or run that covers it.
 Rows R1 to R17 come from the review of the plan. Rows C1 to C5 come from a
 second reading of the plan and were checked against the design as it stands.
 Rows N1 to N11 come from a review of the specification, and rows M1 to M7
-from a review of the macro clock plan as it was changed after routing.
+from a review of the macro clock plan as it was changed after routing. Rows
+H1 and H2 were found after release 1.0. Rows P1 to P5 come from the review of
+the plan for release 1.1, and rows V1 to V7 from the review of the B1 change.
 
 Findings of the plan review
 ---------------------------
@@ -170,6 +172,16 @@ Cases from the second reading
      - Five words a timeslot. The sixth waits in the holding register with
        bst_ready low until the window opens for the next timeslot.
      - Bursts run (long burst).
+   * - C3 (B1)
+     - A sixth word for a carrier is accepted into a full timeslot and lost.
+     - serious
+     - Stepping B1 drops a sixth or later word at the edge after its
+       acceptance. bst_ready is high again from the next edge, STATUS bit 4
+       is set, and no other carrier's word is held back.
+     - B1 bursts run (sixth word of carrier 3 dropped, and the word of
+       carrier 6 offered at t_s + 2 accepted at once) and drops run (sixth
+       and seventh words of carrier 2, sixth words of carriers 7 and 11,
+       STATUS bit 4 read and cleared). Both fail on the RTL of A and B.
    * - C4
      - After a core reset the kept configuration comes back with its banks
        exchanged after an odd number of strobes.
@@ -232,6 +244,20 @@ are the faults that review could show, with the change that followed.
        least 12 cycles before the strobe. The design is unchanged.
      - bursts run (last word accepted 3 cycles before the strobe, then one
        word late in the next two timeslots).
+   * - N3 (B1)
+     - A burst word accepted 3 cycles before the strobe misses its write
+       edge, becomes word 0 of the following timeslot, and shifts that
+       carrier by one word in every later timeslot.
+     - serious
+     - Stepping B1 drops a word still held at t_s + 1 and sets STATUS bit 4,
+       so later bursts of that carrier fill words 0 to 4. A word accepted
+       while the window is closed still waits and is judged from W + 1 with
+       the new counts.
+     - B1 bursts run (fifth word of carrier 9 accepted 3 cycles before a
+       strobe is dropped at t_s + 1, and the next two bursts land
+       unshifted) and drops run (late words at t_s - 3, t_s - 1 and t_s
+       dropped at t_s + 1, one at t_s - 6 written at t_s, waiting words
+       written at W + 3 as word 0).
    * - N4
      - The enables were said to load at t_s + 1 and take effect at t_s + 4.
      - minor
@@ -416,3 +442,154 @@ reasoned.
        and the pipe fails when an input can't be read.
      - A missing input now stops the hash (run). The race itself was not
        played again.
+
+Review of the plan for release 1.1
+----------------------------------
+
+The plan for spare cells in B and the metal-only stepping B1 was reviewed
+against the requirements before work began. Every finding was folded into
+the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - A spare flip-flop's clock pin joined to the nearest leaf can land on
+       a gated leaf (the remapper and the register banks beside the
+       registers are gated), so the sticky bit would only update on
+       unrelated APB writes. A full ungated leaf would take a ninth load
+       and break the fanout limit of 8.
+     - serious
+     - The clock pin joins an ungated core_clk leaf that already clocks the
+       burst input or the registers and has at most 7 loads. A data net
+       gains a load only where it has one free, else a spare buffer.
+     - B1 sign-off (electrical, equiv), the clock report and clock-tree
+       slew on B1, the drops run of the B1 bench.
+   * - P2
+     - B's frozen table keeps the clock tree and the logic without an
+       exception, and sign-off counts every cell with a clock pin as a tree
+       sink and every flip-flop as an end point of the logic, so B fails
+       once spares are placed.
+     - serious
+     - B's frozen table lists ``spare_*`` as an exception, with its reason.
+     - B sign-off, frozen.
+   * - P3
+     - The bursts run (cases C3 and N3) expects B's sixth-word wait and
+       late-word shift, so B1's bench fails under the new rule.
+     - serious
+     - The B1 patch carries the bursts case regenerated from the model in
+       its B1 form, and rows C3 and N3 gain B1 versions.
+     - B1 sign-off, bench on the patched design.
+   * - P4
+     - Spare flip-flops keep SCE and SCD tied, so B1's two new flops would
+       sit outside every chain and the block would no longer be full scan,
+       which no check would notice.
+     - medium
+     - Both flops are stitched into the nearest core chain by metal, and B1
+       has its own chain list for the scan shift check.
+     - Scan shift on B1.
+   * - P5
+     - A metal-only change can't add antenna diodes, and B's ECO needed 24
+       of them for 110 changed cells.
+     - medium
+     - Each spare cluster carries one unconnected antenna diode, and the
+       ties are shared in each cluster to keep the budget.
+     - B1 sign-off (antenna) and the stricter antenna deck.
+
+The review also noted that the sixth-word drop must be qualified by the
+word's timeslot tag, because the window reads open in the cycle of
+window_open_pulse while the word counts still hold the old timeslot's. The
+RTL patch does so.
+
+Review of the B1 change
+-----------------------
+
+The specification of B1 and the first RTL patch were reviewed against the
+requirements and the plan. The cases marked "shown" were simulated in Icarus
+Verilog on the patched burst input with the frame sequencer, on the patched
+register block, or on the whole patched block with behavioural SRAM models.
+V6 and V7 were reasoned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - A strobe seen at W - 1 is taken at the edge where the window opens.
+       A word accepted at W, or one that waited through the closed window,
+       was dropped at W + 1, although it arrived while the window was closed
+       and B writes it as word 0 of the timeslot after the next (shown).
+       window_open_pulse set the tag even with the window closed.
+     - medium
+     - The tag is now ``~window_closed & (accept | hold_tag |
+       window_open_pulse)``, and the specification says that such a word
+       keeps waiting for the window after that.
+     - B1 drops run (strobe taken at W with a waiting word) and B1
+       equivalence with the patched RTL.
+   * - V2
+     - The first word of a timeslot accepted at t_s is written by B as word
+       0 of the new timeslot, but dropped by B1 at t_s + 1, since the window
+       is still open at t_s (shown, five drops in six timeslots for a sender
+       that starts each burst in the strobe cycle).
+     - medium
+     - No RTL fix, because the strobe is known only from t_s. The interface
+       and the specification state that in B1 the first word of a timeslot
+       must be accepted at t_s + 1 or later, and a word at t_s is a late
+       word.
+     - B1 drops run (one word at t_s dropped, one at t_s + 1 written as
+       word 0).
+   * - V3
+     - The edges at t_s + 1 and W could be read two ways (whether a word at
+       t_s + 1 belongs to the ending timeslot, and whether the counts at W
+       are old or new).
+     - minor
+     - The specification gives the rule once in edges: W to t_s belongs to
+       the timeslot in progress, t_s + 1 to the next W waits, a joined word
+       is judged from W + 1 with the new counts.
+     - B1 bursts and drops runs, whose cases are written by the model from
+       that text.
+   * - V4
+     - The sentence that every word B1 writes goes where A and B write it
+       fails once a word is dropped (shown: after a sixth word B writes the
+       next timeslot's first word as word 1, B1 as word 0).
+     - minor
+     - The sentence is limited to traffic without extra or late words.
+     - Documentation.
+   * - V5
+     - A STATUS read whose core edge is the drop edge returns bit 4 as 0, and
+       no row of Where requests meet said so. The row for a drop and a clear
+       at one edge names a core edge that the APB crossing hides (shown on
+       the register block).
+     - minor
+     - Two rows were added, and the clear and drop row says what the ports
+       show.
+     - Register block unit test of B1 (drop before, at and after the core
+       edge of a read and of a write of 0x10).
+   * - V6
+     - The sender can't see a drop. Bit 4 names neither carrier nor
+       timeslot (reasoned).
+     - minor
+     - None in a metal-only stepping, since a carrier field would need four
+       more spare flip-flops. The interface says the bit is to be polled
+       once per timeslot.
+     - Documentation.
+   * - V7
+     - word_drop is a new combinational path from the count select and the
+       strobe register to the holding flag, bst_ready and the flag in the
+       register block, and a far spare flip-flop could miss setup (reasoned).
+     - minor
+     - The patch takes its spares nearest the cells that each one connects,
+       and keeps the count compare off the drop gates on its way to the
+       write, which a first trial had put 0.77 ns over the period.
+     - B1 sign-off setup at both corners.

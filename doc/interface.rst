@@ -76,6 +76,7 @@ bit  access  meaning
 1    RO      write window closed (between a taken strobe and the window opening)
 2    W1C     a strobe was not taken (sticky)
 3    RO      the core is out of reset and the clear pass has ended
+4    W1C     a burst word was dropped (sticky, stepping B1; reads 0 in A and B)
 ===  ======  ==================================================================
 
 COEF word 5 g + j holds h[128 j + g] in bits 15:0 and h[128 j + 64 + g] in
@@ -116,6 +117,19 @@ that carrier then lands one word late. One holding register serves all
 carriers, so while a sixth word of one carrier waits for the window, no other
 carrier's word is accepted either, for up to the rest of the timeslot.
 
+Stepping B1 drops these words instead of shifting them. A word held for the
+timeslot in progress is dropped at the first edge where it can't be written
+into it: a sixth or later word of its carrier at the edge after acceptance,
+and a word not yet written at the edge after a taken strobe (t_s + 1). A word
+accepted at t_s still belongs to the timeslot in progress, so in B1 the first
+word of a timeslot must be accepted at t_s + 1 or later. bst_ready is high
+again from the edge after the drop, and STATUS bit 4 is set. The bit does not
+say which carrier lost a word. A word accepted while the window is closed
+still waits and belongs to the next timeslot. In B1 one extra or late word is
+therefore lost alone, and the other carriers wait only until the edge after
+the drop. The specification, Late and extra burst words in stepping B1, gives
+the exact rule.
+
 Timeslots and hops
 ------------------
 
@@ -152,7 +166,20 @@ OUT_GAIN write                    takes effect within 16 cycles; which sample fi
                                   not specified
 burst word and modulator read     burst writes use their own edges, so they never meet
 short burst                       the missing words keep their old contents
-long burst                        the sixth word waits for the next timeslot (see above)
+long burst                        A and B: the sixth word waits for the next timeslot (see above);
+                                  B1: the sixth word is dropped and sets STATUS bit 4
+late last word (B1)               a word still held at t_s + 1 is dropped and sets STATUS bit 4
+word waiting when the window      it belongs to the new timeslot and is judged by the new counts
+opens (B1)                        from the edge after W, never by the old ones
+burst drop and STATUS write of    the drop wins and bit 4 stays set; the core edge of the write is
+bit 4 at one edge (B1)            set by the APB crossing, so from the ports a drop after that edge
+                                  reads back as 1
+burst drop and STATUS read at     the read returns bit 4 as it was before the drop, the next read
+one core edge (B1)                returns 1
+strobe taken at W with a word     the word keeps waiting for the window after that
+waiting (B1)
+first word of a timeslot at t_s   dropped at t_s + 1 as a late word
+(B1)
 missing burst                     the carrier sends the old contents of its half
 bits past 159                     read as 0
 ================================  ===============================================================

@@ -30,7 +30,8 @@ of the repository:
 
 Both report their progress line by line and end with a non-zero exit code on
 any failure. A check that cannot run (an exception, a missing file) counts as
-a failure. Together they take about 12 seconds.
+a failure. Together they take about 12 seconds. The cases of stepping B1 are
+written to a folder of their own (see Stepping B1 below).
 
 K_OUT (24) is the one constant ``K_OUT`` in ``model/mctx_model.py``. If the
 RTL changes it, change it there and write the cases again.
@@ -50,7 +51,8 @@ file                          contents
 ``model/checks.py``           proofs and numeric checks
 ``model/guards.py``           case file format, stimulus guards and the
                               start-up procedure
-``model/cases.py``            the seven testbench runs
+``model/cases.py``            the seven testbench runs, and the drops run of
+                              stepping B1
 ``model/run.py``              command line
 ============================  ================================================
 
@@ -274,6 +276,63 @@ Without the odd-bin negation a tone at the centre of an odd bin moves by half
 the frame rate (200 kHz) onto the edge of the prototype passband, where it
 loses 5 dB, and a GMSK carrier keeps about a quarter of its power within 150
 kHz of the bin centre.
+
+Stepping B1
+-----------
+
+The model describes steppings A and B unless you ask for B1. Stepping B1
+changes only the burst input and STATUS bit 4 (Lacewing-MCTX specification,
+Late and extra burst words in stepping B1). ``Block(stepping="b1")`` selects
+it, and the cases of B1 are written with
+
+.. code-block:: sh
+
+   python3 model/run.py cases --stepping b1 --out DIR
+
+In B1 a held word carries the first edge at which it is judged. That is the
+edge after its acceptance when the window was open, and the edge after W when
+it was accepted while the window was closed. From that edge on, the word is
+dropped at the first edge where the window is closed or wcnt(c) of its
+carrier is 5. The drop is decided before the write of the same edge. It empties
+the holding register, changes no count and sets STATUS bit 4. In A and B no
+word is dropped and bit 4 reads 0.
+
+Every W resets the counts and the write half, also when a strobe seen at
+W - 1 is taken at W and closes the window again at once. A waiting word joins
+the new timeslot only when the window is still open at W. Otherwise it keeps
+waiting for the window after that, and so does a word accepted at W itself,
+because the window is already closed there.
+
+A STATUS read returns bit 4 as it was before the edge at which it takes
+effect, so a drop at that edge shows only in the next read. A STATUS write
+with bit 4 set clears the bit unless a word is dropped at the same edge. The
+cases never place an access at a drop (see below), so only the register block
+testbench of Lacewing-MCTX verification, Stepping B1, checks these two rules.
+
+The command writes the seven runs and ``drops`` into DIR. It refuses to
+write them into ``tests/cases/``, because the ``bursts`` case of B1 differs
+from that of A and B. For each run it reports the dropped words and whether
+the files equal those under ``tests/cases/``. Six runs give the same files in
+all three steppings. The ``drops`` run names the words that must be dropped,
+the acceptance edges that matter and the words that must land as word 0, and
+the command refuses the run when the model gives anything else. A model in
+which a waiting word joins at W although a strobe taken at W has closed the
+window drops the word of carrier 14 at W + 1, and the command then refuses
+``drops`` (8 words dropped, 7 planned).
+
+Each B1 run is then run again on the model of B, with the words that B1
+dropped taken out of the stimulus. Both runs must write the same words into
+the same places of the symbol buffer and give the same output samples, as the
+specification requires. A run with dropped words must also differ from B on
+the full stimulus, so that the comparison is seen to fail. In the output of
+``python3 model/run.py cases --stepping b1`` it does in 2,157 samples of
+``bursts`` and 1,299 of ``drops``.
+
+The B1 runs place words right at the strobe, so the 24-cycle margin of
+Placing the stimulus does not apply to them. The other rules stay. A STATUS
+read, or a STATUS write with bit 4 set, whose window of effect holds a drop
+is refused. No rule keeps a strobe away from W, so a case can strobe at
+W - 1.
 
 What the model leaves out
 -------------------------

@@ -111,6 +111,51 @@ becomes the half that the modulator has just left. While the window is closed,
 configuration writes end with PSLVERR and no effect, burst words wait in the
 holding register, and strobes are not taken.
 
+Late and extra burst words in stepping B1
+-----------------------------------------
+
+Steppings A and B write every accepted word. A sixth word of a carrier, or a
+last word that misses its write edge before the window closes, therefore
+becomes word 0 of the following timeslot and shifts every later burst of that
+carrier by one word, and while it waits no other carrier's word is accepted.
+Stepping B1 drops such a word instead.
+
+In B1 every held word belongs to one timeslot:
+
+* a word accepted at an edge where the write window is open, from W up to
+  and including t_s, belongs to the timeslot in progress;
+* a word accepted while the window is closed, from t_s + 1 up to the next W,
+  waits and belongs to the timeslot whose window opens next. It joins that
+  timeslot at W, unless a strobe is taken at W itself and closes the window
+  again, in which case it keeps waiting for the window after that.
+
+A held word of the timeslot in progress is dropped at the first edge where
+
+* wcnt(c) of its carrier is 5 or more (a sixth or later word), or
+* the write window is closed.
+
+A sixth word is thus dropped at the edge after its acceptance, and a word that
+is still held when a strobe is taken is dropped at edge t_s + 1. A word that
+joined at W is judged from W + 1, with the counts of the new timeslot, never
+with those of the old timeslot that are still in place at W itself. A word
+accepted at t_s - 11 or earlier always meets a write edge while the window is
+open. A word accepted from t_s - 10 to t_s is written only when a write edge
+falls at or before t_s, so the first word of a timeslot must be accepted at
+t_s + 1 or later.
+
+A dropped word is not written and no count changes. The holding register is
+empty from the drop edge, bst_ready is high again from the edge after it, as
+after a write, and STATUS bit 4 is set (sticky, cleared by writing 1). A drop
+and a clear of the bit at the same core edge leave the bit set, and a STATUS
+read whose core edge is the drop edge returns the bit as it was before that
+edge. The bit reads as 0 in steppings A and B. It names neither the carrier
+nor the timeslot, so software that needs to know polls it once per timeslot.
+
+Traffic without extra or late words, that is at most five words of each
+carrier in a timeslot, each accepted between t_s + 1 of the strobe that opens
+the timeslot and t_s - 12 of the strobe that ends it, gives the same writes,
+the same bst_ready and the same output samples in all three steppings.
+
 GMSK modulator
 --------------
 

@@ -555,6 +555,194 @@ The survivors that remain change nothing at the ports.
        synchronizer is reset. The APB side sees the acknowledge only through a
        synchronizer that the core reset holds in reset.
 
+Stepping B1
+-----------
+
+Stepping B1 has its own testbench changes and cases in ``eco/b1/bench.patch``,
+which you apply after the RTL change at the root of the repository::
+
+    patch -p1 < eco/b1/rtl.patch
+    patch -p1 < eco/b1/bench.patch
+
+The patch adds the run ``+test=drops`` to ``design.json``, replaces the
+``bursts`` case with the one that the model writes for B1 and adds the
+``drops`` case. The other six cases are the same files as in A and B. The
+testbench prints a progress line at every strobe, and it reads its cases from
+the ``tests/cases/`` folder beside the ``tb/`` folder that its source was
+compiled from, so a patched copy of the tree under ``build/`` runs its own
+cases from the project root. The first line of a run names that folder.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Run
+     - What it checks in B1
+   * - bursts
+     - The sixth word of carrier 3 is dropped at the edge after its
+       acceptance. The word of carrier 6 offered two edges after the next
+       strobe is then accepted at once and waits alone for the window. The
+       fifth word of carrier 9, accepted 3 cycles before a strobe at frame
+       cycle 22, is dropped at t_s + 1, and the next two bursts of carrier 9
+       fill words 0 to 4 with no shift. No word waits at the end of the run.
+   * - drops
+     - Seven carriers on distinct bins over eleven timeslots, two of which last
+       only two frames. Carriers 0, 5, 9 and 14 send five words in every
+       window. Carrier 2 sends a sixth and a seventh word and carrier 7 a sixth
+       word, and carrier 11 later sends a sixth word. Each is dropped at the
+       edge after its acceptance, and the word queued behind it is accepted one
+       edge later. Three late words are dropped at t_s + 1: one accepted 3
+       cycles before a strobe at frame cycle 22, one accepted 1 cycle before a
+       strobe at frame cycle 26 (whose write edge would be t_s + 1) and one of
+       carrier 11, with four words written, accepted at the strobe edge itself
+       (t_s = 6036, dropped at 6037). The next word is offered at t_s + 1 and
+       accepted at t_s + 2. After the first two of these strobes that word is
+       written at W + 3 as word 0, although its carrier still had five words
+       counted when the window opened, and a second word offered at t_s + 2 is
+       accepted at W + 4. A late word accepted 6 cycles before a strobe at
+       frame cycle 27 (t_s = 4515) is written at t_s, and the next word, of
+       carrier 2 with four words written, is accepted at t_s + 1 and written at
+       W + 3 (5131) as word 0. STATUS is read before any drop (bit 4 at 0),
+       after drops (1), after a write of 0x10 (0), after a strobe into the
+       closed window (bits 2 and 4 at 1), after a write of 0x4 (bit 4 still 1)
+       and after a write of 0x10 (both 0), and again around the later drops and
+       clears. A dropped word differs from the word that B1 puts in its place
+       in every other bit.
+   * - drops, strobes at W - 1
+     - Edges are those of epoch 1. A word of carrier 14 is accepted at t_s + 5
+       of the strobe at 7252 and waits. The strobe seen at 7943, one edge
+       before W, is taken at W and closes the window at once. The word waits on
+       through the next closed window and is written at 8651 (W + 3 of the
+       strobe at 7943) as word 0. Later a word of carrier 9 is offered at W =
+       11112 of the strobe at 10672 and accepted there, while a strobe seen at
+       11111 closes the window at W. It is written at 11819 (W + 3) as word 0.
+       Each word differs in every other bit from the word 0 that its half held,
+       and the timeslot that reads it runs for at least 1,200 cycles, so the
+       output shows a word that is lost. STATUS reads after both windows give
+       bit 4 at 0.
+   * - the other six
+     - Traffic without extra or late words gives the same results as in A
+       and B.
+
+The model checks, when it writes these cases, that B1 writes the same
+symbol-buffer words and gives the same output samples as B on the same
+stimulus without the dropped words (Lacewing-MCTX reference model, Stepping
+B1). This covers the five-word traffic of the other carriers. It also
+refuses ``drops`` when the model drops other words, or when a word named
+above is accepted at another edge or lands as another word.
+
+The table gives the sign-off function runs (``--only design,bench``, ``-j 4``)
+on the patched copy of ``make b1-src``, with the B1 RTL (``make bench-b1``)
+and with the RTL of A and B under the same testbench and cases (a design
+file of its own that names ``rtl/`` of the repository).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Run
+     - B1 RTL
+     - RTL of A and B
+     - Checks passed on B1
+   * - drops
+     - pass
+     - fail: 1,299 samples, 189 acceptance edges, 5 STATUS reads
+     - 83,528
+   * - bursts
+     - pass
+     - fail: 2,157 samples, 15 acceptance edges
+     - 115,217
+   * - the other six
+     - pass
+     - pass
+     - as in Results
+
+The first failures on the RTL of A and B are::
+
+    [tb] MISMATCH stim.hex entry 302 (epoch 1 edge 1380), read 0x004, ended at epoch 1 edge 1397: PRDATA 0x00000009, expected 0x00000019
+    [tb] MISMATCH stim.hex entry 291 (epoch 1 edge 912): word accepted at epoch 1 edge 2316, expected at edge 1185
+    [tb] MISMATCH stim.hex entry 238 (epoch 1 edge 3332): word accepted at epoch 1 edge 3724, expected at edge 3332
+
+The first two come from ``drops`` and the third from ``bursts``. The numbers of
+failed samples equal those that the model of B gives for the full stimulus.
+The eight runs took 3.05 s of simulation together in ``make bench-b1``, of
+which ``drops`` took 0.28 s. A run with coverage and mutants added (``--only
+design,bench,coverage,mutants``, ``-j 4``, default draw) on the B1 RTL gave
+100% of lines (858 of 858) and 99.02% of branches (303 of 306), and 27 of 30
+and 20 of 20 mutants caught. The three survivors are those of A's default draw in
+Mutants, which change nothing at the ports. The mutants in the new logic of
+``mctx_burst_in`` were all caught by ``drops``.
+
+Three edited copies of the B1 RTL were built directly and run on ``drops``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Copy
+     - Result
+   * - a waiting word, or a word accepted at W, joins the timeslot at W
+       although a strobe taken at W closes the window
+     - fail: the two STATUS reads after the strobes at W - 1 give bit 4 at
+       1, and 422 samples differ
+   * - a word waiting at W is judged at W with the old counts
+     - fail: the queued word is accepted at W + 1 instead of W + 4, and
+       1,047 samples differ
+   * - a clear of bit 4 wins over a drop at the same edge
+     - pass
+
+The last copy passes because the clear takes effect at an edge that the APB
+crossing decides. The model lets a transfer take effect anywhere in a window of
+up to 64 cycles, so no case can place an access exactly at a drop. The two
+rules of the specification for an access at the drop edge are checked instead
+on the register block alone, with ``make unit-b1``. It builds the patched copy
+and runs ``tests/unit/mctx_regs_b1_tb.sh`` on its ``mctx_regs``. The
+testbench drives the request of the crossing from the core clock, so the
+access edge, the edge that raises ``xfer_ack``, comes a fixed 4 edges after
+the request, and every access is checked to keep that spacing. It pulses
+``word_drop`` one edge before, at and one edge after the access edge of a
+STATUS read and of a STATUS write of 0x10.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Drop at the access edge
+     - -1
+     - 0
+     - +1
+   * - STATUS read, bit 4
+     - 1
+     - 0, next read 1
+     - 0, next read 1
+   * - bit 4 after a write of 0x10
+     - 0
+     - 1
+     - 1
+
+The script was run on four register blocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Register block
+     - Result
+   * - B1 (``make unit-b1``)
+     - pass, 153 checks
+   * - A and B (``rtl/`` of the repository)
+     - fail, 11 of 153 checks: bit 4 reads 0 where a drop must set it. The
+       block has no ``word_drop`` input, so the script builds the testbench
+       without it.
+   * - B1 copy in which a clear wins over a drop at the same edge
+     - fail, 1 check: bit 4 at 0 after a write at the drop edge
+   * - B1 copy in which a read returns bit 4 with the drop of its own edge
+     - fail, 1 check: the read at the drop edge gives bit 4 at 1
+
+The unit testbench does not include the APB side (``mctx_apb``), so which
+core edge a transfer on the APB reaches is not part of it. From the ports the
+two rules stay unchecked.
+
 What is not checked
 -------------------
 

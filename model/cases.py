@@ -5,7 +5,7 @@ from pathlib import Path
 import numpy as np
 
 import tables
-from mctx_model import (APB_BOUND, APB_READ, APB_RESET, APB_WRITE, AT_RESPONSE, BURST, CORE_RESET,
+from mctx_model import (APB_BOUND, APB_READ, APB_RESET, APB_WRITE, AT_RESPONSE, B1, BURST, CORE_RESET,
                         END, F0, FRAME, K_OUT, RESPONSE_RELEASE, SLOT, STROBE, Block, CaseError,
                         Event, Strobe, cfg_address, coef_address, frame_start, load_bin, load_edge)
 
@@ -38,6 +38,10 @@ class Run:
         self.events = []
         self.epoch = 0
         self.apb_next = F0 + 16
+        self.stepping = "a"
+        self.planned_drops = None
+        self.planned_accepts = []
+        self.planned_writes = []
 
     # Stimulus events
 
@@ -121,6 +125,36 @@ class Run:
             if 0 < odd < count and 0 < high < count:
                 return bins
 
+    # Words that B1 must drop, with the edges where the stimulus fixes them
+
+    def plan_drop(self, carrier, data, accepted=None, dropped=None):
+        if self.planned_drops is None:
+            self.planned_drops = []
+        self.planned_drops.append((self.epoch, carrier, data, accepted, dropped))
+
+    def plan_accept(self, edge):
+        self.planned_accepts.append((self.events[-1], edge))
+
+    def plan_write(self, carrier, data, word):
+        self.planned_writes.append((self.epoch, carrier, data, word))
+
+    def check_drops(self, drops):
+        found = [(epoch, carrier, data, accepted, edge) for epoch, edge, carrier, data, accepted in drops]
+        if len(found) != len(self.planned_drops):
+            raise CaseError(f"{self.name}: {len(found)} words dropped, {len(self.planned_drops)} planned")
+        for got, want in zip(found, self.planned_drops):
+            if any(wanted is not None and value != wanted for value, wanted in zip(got, want)):
+                raise CaseError(f"{self.name}: dropped {got}, planned {want}")
+
+    def check_placed(self, writes):
+        for event, edge in self.planned_accepts:
+            if getattr(event, "accepted", None) != edge:
+                raise CaseError(f"{self.name}: {event} accepted at {getattr(event, 'accepted', None)}, planned {edge}")
+        for epoch, carrier, data, word in self.planned_writes:
+            found = [write[4] for write in writes if (write[0], write[2], write[5]) == (epoch, carrier, data)]
+            if found != [word]:
+                raise CaseError(f"{self.name}: word 0x{data:08x} of carrier {carrier} written as {found}, planned {word}")
+
     # Files
 
     def generate(self):
@@ -129,8 +163,11 @@ class Run:
         if transfers != sorted(transfers):
             raise CaseError(f"{self.name}: transfers out of time order")
 
-        block = Block()
+        block = Block(self.stepping)
         outputs = block.run(self.events)
+        if self.planned_drops is not None:
+            self.check_drops(block.drops)
+        self.check_placed(block.writes)
         lines = [HEADER]
         for event in sorted(self.events, key=lambda item: (item.epoch, item.edge)):
             flags = event.flags
@@ -436,7 +473,8 @@ def bursts():
 
     # Interleave a full and a short burst, then a long burst with its sixth
     # word last, and leave carrier 6 out. The sixth word holds the register
-    # until the window opens again.
+    # until the window opens again. B1 drops it at the edge after its
+    # acceptance instead.
     words = run.random_words(carriers, 6)
     order = run.interleave({9: words[9][:5], 0: words[0][:3]})
     order += [(3, value) for value in words[3][:6]]
@@ -445,6 +483,7 @@ def bursts():
     strobe = next_strobe(run, strobe, ready, 250, 1500)
 
     # A word offered right after the strobe waits behind the sixth word
+    # In B1 it is accepted at once and waits alone.
     early = run.random_words([6], 5)
     run.bursts(strobe.seen + 2, [(6, early[6][0])])
 
@@ -463,7 +502,8 @@ def bursts():
 
     # Accept the fifth word of carrier 9 three cycles before the strobe
     # At frame cycle 22 the next write edge is 5 edges after the strobe, so
-    # the word waits and becomes word 0 of the following timeslot.
+    # the word waits and becomes word 0 of the following timeslot. B1 drops
+    # it at t_s + 1.
     late = run.random_words([9])[9]
     ready = run.bursts(strobe.window_open + 8, [(9, value) for value in late[:4]])
     late_strobe = edge_at_phase(max(ready, strobe.seen + 1500, run.apb_next + 24), 22)
@@ -472,6 +512,7 @@ def bursts():
 
     # Send the next burst of carrier 9, which lands one word late
     # Its fifth word waits for the next window and holds every carrier back.
+    # In B1 the burst fills words 0 to 4.
     shifted = run.random_words([9])[9]
     ready = run.bursts(strobe.window_open + 8, [(9, value) for value in shifted])
     strobe = next_strobe(run, strobe, ready, 150, 1500)
@@ -479,6 +520,164 @@ def bursts():
 
     # A long timeslot reads word 1 of every carrier
     run.end(strobe.seen + 23000)
+    return run
+
+
+def drops():
+    run = Run("drops", 8)
+    normal = [0, 5, 9, 14]
+    carriers = sorted(normal + [2, 7, 11])
+    mask = sum(1 << carrier for carrier in carriers)
+    configs = {bank: run.random_config(carriers, run.distinct_bins(7), (20000, 50000)) for bank in (0, 1)}
+    prologue(run, carriers, configs, run.random_words(carriers), run.random_words(carriers))
+    slots = [run.random_words(carriers) for _ in range(5)]
+
+    # Give a dropped word every other bit unlike the word that takes its place
+    # A and B write the dropped word there instead, so the output tells the
+    # steppings apart.
+    def stand_in(window, carrier, word=0):
+        return slots[window][carrier][word] ^ 0x55555555
+
+    def status(edge=0, note=""):
+        run.apb_read(0x004, edge, note=note)
+
+    # First window: sixth and seventh words of carrier 2, a sixth word of carrier 7
+    strobe = start_traffic(run, mask, 0x4000, 200)
+    status(strobe.window_open + 4, "STATUS, no word dropped yet")
+    order = run.interleave({carrier: slots[0][carrier] for carrier in normal})
+    order += [(2, value) for value in slots[0][2]] + [(2, stand_in(1, 2)), (2, stand_in(1, 2, 1))]
+    order += [(7, value) for value in slots[0][7]] + [(7, stand_in(1, 7))]
+    order += [(11, value) for value in slots[0][11][:4]]
+    ready = run.bursts(strobe.window_open + 8, order)
+    run.plan_drop(2, stand_in(1, 2))
+    run.plan_drop(2, stand_in(1, 2, 1))
+    run.plan_drop(7, stand_in(1, 7))
+    status(ready, "STATUS, words dropped")
+    run.apb_write(0x004, 0x10, note="clear bit 4")
+    status(note="STATUS, bit 4 cleared")
+
+    # Accept the last word of carrier 11 three cycles before a strobe at frame cycle 22
+    # Its write edge would come 5 edges after the strobe, so it is dropped at
+    # t_s + 1. The word offered next is accepted at t_s + 2 and waits for the
+    # window. Carrier 7 still has five words counted when the window opens, so
+    # judged at W it would be dropped, and the word queued behind it would be
+    # accepted at W + 1 instead of W + 4.
+    late = edge_at_phase(max(ready + 24, run.apb_next + 24, strobe.seen + 1200), 22)
+    run.bursts(late - 3, [(11, stand_in(1, 11))])
+    run.plan_drop(11, stand_in(1, 11), late - 3, late + 1)
+    strobe = run.strobe(late)
+    run.bursts(late + 1, [(7, slots[1][7][0])])
+    run.bursts(late + 2, [(7, slots[1][7][1])])
+
+    # Send a strobe into the closed window to set STATUS bit 2 beside bit 4
+    run.strobe(late + 150)
+
+    # Second window: clear bits 2 and 4 one at a time
+    status(strobe.window_open + 4, "STATUS, bits 2 and 4 set")
+    run.apb_write(0x004, 0x4, note="clear bit 2 only")
+    status(note="STATUS, bit 4 still set")
+    run.apb_write(0x004, 0x10, note="clear bit 4")
+    status(note="STATUS, bits 2 and 4 cleared")
+    order = run.interleave({carrier: slots[1][carrier] for carrier in normal})
+    order += [(11, value) for value in slots[1][11]] + [(7, value) for value in slots[1][7][2:]]
+    order += [(2, value) for value in slots[1][2][:4]]
+    ready = run.bursts(strobe.window_open + 8, order)
+
+    # Accept the last word of carrier 2 one cycle before a strobe at frame cycle 26
+    # Its write edge is t_s + 1, where the window has already closed.
+    late = edge_at_phase(max(ready + 24, run.apb_next + 24, strobe.seen + 1200), 26)
+    run.bursts(late - 1, [(2, stand_in(2, 2))])
+    run.plan_drop(2, stand_in(2, 2), late - 1, late + 1)
+    strobe = run.strobe(late)
+    run.bursts(late + 1, [(11, slots[2][11][0])])
+    run.bursts(late + 2, [(11, slots[2][11][1])])
+
+    # Third window: a sixth word of carrier 11, then a late word that is still written
+    # Carrier 2 sends four words only.
+    order = run.interleave({carrier: slots[2][carrier] for carrier in normal})
+    order += [(2, value) for value in slots[2][2][:4]] + [(7, value) for value in slots[2][7][:4]]
+    order += [(11, value) for value in slots[2][11][2:]] + [(11, stand_in(3, 11))]
+    ready = run.bursts(strobe.window_open + 8, order)
+    run.plan_drop(11, stand_in(3, 11))
+    status(ready, "STATUS, sixth word dropped")
+    run.apb_write(0x004, 0x10, note="clear bit 4")
+
+    # Accept the last word of carrier 7 six cycles before a strobe at frame cycle 27
+    # Its write edge is t_s itself, so it is written like in A and B. The
+    # word of carrier 2 offered at t_s + 1 is accepted at once and becomes
+    # word 0 of the next timeslot, not word 4 of this one.
+    late = edge_at_phase(max(ready + 24, run.apb_next + 24, strobe.seen + 1200), 27)
+    run.bursts(late - 6, [(7, slots[2][7][4])])
+    strobe = run.strobe(late)
+    run.bursts(late + 1, [(2, slots[3][2][0])])
+    run.plan_accept(late + 1)
+    run.plan_write(2, slots[3][2][0], 0)
+
+    # Fourth window: the last word of carrier 11 accepted at the strobe edge itself
+    status(strobe.window_open + 4, "STATUS, no word dropped at the last strobe")
+    order = run.interleave({carrier: slots[3][carrier] for carrier in normal})
+    order += [(7, value) for value in slots[3][7]] + [(2, value) for value in slots[3][2][1:]]
+    order += [(11, value) for value in slots[3][11][:4]]
+    ready = run.bursts(strobe.window_open + 8, order)
+    late = edge_at_phase(max(ready + 24, run.apb_next + 24, strobe.seen + 1200), 140)
+    run.bursts(late, [(11, stand_in(4, 11))])
+    run.plan_drop(11, stand_in(4, 11), late, late + 1)
+    strobe = run.strobe(late)
+    run.bursts(late + 1, [(11, slots[4][11][0])])
+    run.plan_accept(late + 2)
+    run.plan_write(11, slots[4][11][0], 0)
+
+    # Fifth window: full bursts that B1 writes without a shift
+    status(strobe.window_open + 4, "STATUS, word dropped at t_s + 1")
+    run.apb_write(0x004, 0x10, note="clear bit 4")
+    status(note="STATUS, bit 4 cleared")
+    order = run.interleave({carrier: slots[4][carrier] for carrier in normal + [2, 7]})
+    order += [(11, value) for value in slots[4][11][1:]]
+    ready = run.bursts(strobe.window_open + 8, order)
+    more = [run.random_words(carriers) for _ in range(3)]
+
+    # Accept a word of carrier 14 at t_s + 5, then strobe at W - 1
+    # The second strobe is taken at W and closes the window at once, so the
+    # word waits on and becomes word 0 of the window after that. Its half
+    # still holds word 0 of the fifth window, and the two differ in every
+    # other bit.
+    strobe = next_strobe(run, strobe, ready, 300, 1200)
+    waiting = slots[4][14][0] ^ 0x55555555
+    run.bursts(strobe.seen + 5, [(14, waiting)])
+    run.plan_accept(strobe.seen + 5)
+    run.plan_write(14, waiting, 0)
+    strobe = run.strobe(strobe.window_open - 1)
+
+    # Sixth window: carrier 14 sends words 1 to 4 behind the word that waited
+    order = run.interleave({carrier: more[0][carrier] for carrier in carriers if carrier != 14})
+    order += [(14, value) for value in more[0][14][1:]]
+    ready = run.bursts(strobe.window_open + 8, order)
+    status(ready, "STATUS, bit 4 clear after a strobe at W - 1")
+
+    # Seventh window: full bursts
+    # The timeslot that reads the sixth window then lasts longer than two
+    # frames, so its word 0 reaches the output.
+    strobe = next_strobe(run, strobe, ready, 120, 1200)
+    ready = run.bursts(strobe.window_open + 8, run.interleave(more[1]))
+
+    # Offer a word of carrier 9 at W and strobe at W - 1
+    # The word is accepted at W, where the window is already closed, and
+    # waits for the window after that.
+    strobe = next_strobe(run, strobe, ready, 200, 1200)
+    opening = strobe.window_open
+    accepted_at_w = more[1][9][0] ^ 0x55555555
+    run.bursts(opening, [(9, accepted_at_w)])
+    run.plan_accept(opening)
+    run.plan_write(9, accepted_at_w, 0)
+    strobe = run.strobe(opening - 1)
+
+    # Eighth window: carrier 9 sends words 1 to 4
+    order = run.interleave({carrier: more[2][carrier] for carrier in carriers if carrier != 9})
+    order += [(9, value) for value in more[2][9][1:]]
+    ready = run.bursts(strobe.window_open + 8, order)
+    status(ready, "STATUS, bit 4 clear after a word accepted at W")
+    strobe = next_strobe(run, strobe, ready, 300, 1200)
+    run.end(strobe.seen + 6000)
     return run
 
 
@@ -609,13 +808,39 @@ def reset_both():
 
 
 RUNS = [workload, hops, apb, bursts, reset_core, reset_apb, reset_both]
+RUNS_B1 = RUNS + [drops]
 
 
-def write_all(report=print):
-    for builder in RUNS:
+def against_b(run, block, keep_dropped=False):
+    """Run B on the stimulus without the words that B1 dropped; return the differences."""
+    dropped = {(epoch, accepted) for epoch, _, _, _, accepted in block.drops}
+    events = []
+    for event in run.events:
+        if event.kind == BURST and (event.epoch, getattr(event, "accepted", None)) in dropped and not keep_dropped:
+            continue
+        events.append(Event(event.kind, event.epoch, event.edge, event.a, event.d, event.note, event.flags))
+    other = Block("b")
+    other.race_margin = False
+    outputs = other.run(events)
+    samples = sum(1 for mine, theirs in zip(block.outputs, outputs) if mine != theirs)
+    samples += abs(len(block.outputs) - len(outputs))
+    placed = [(epoch, carrier, half, word, data) for epoch, _, carrier, half, word, data in block.writes]
+    theirs = [(epoch, carrier, half, word, data) for epoch, _, carrier, half, word, data in other.writes]
+    return samples, placed != theirs
+
+
+def write_all(report=print, stepping="a", root=CASES):
+    for builder in RUNS_B1 if stepping == B1 else RUNS:
         run = builder()
+        run.stepping = stepping
         lines, expect, block, outputs = run.generate()
-        folder = CASES / run.name
+        folder = root / run.name
+        stored = [CASES / run.name / name for name in ("stim.hex", "expect.hex")]
+        if all(path.exists() for path in stored):
+            same = [path.read_text() for path in stored] == ["\n".join(lines) + "\n", "\n".join(expect) + "\n"]
+            relation = "files equal to those of A and B" if same else "files differ from those of A and B"
+        else:
+            relation = "no case of A and B"
         folder.mkdir(parents=True, exist_ok=True)
         (folder / "stim.hex").write_text("\n".join(lines) + "\n")
         (folder / "expect.hex").write_text("\n".join(expect) + "\n")
@@ -628,3 +853,18 @@ def write_all(report=print):
         report(f"  {run.name}: {len(lines) - 1} events, {len(expect) - 1} samples "
                f"({nonzero} nonzero, {saturated} saturated), {block.pfb.saturated} partial sums saturated, "
                f"{cycles} cycles, {run.epoch + 1} epochs, strobes {taken} taken and {dropped} dropped")
+        if stepping != B1:
+            continue
+
+        # Compare B1 with B, which must agree once the dropped words are taken out
+        report(f"    {len(block.drops)} burst words dropped, {relation}")
+        samples, moved = against_b(run, block)
+        if samples or moved:
+            raise CaseError(f"{run.name}: B without the dropped words gives {samples} other samples"
+                            + (" and other writes" if moved else ""))
+        report("    same writes and samples as B without the dropped words")
+        if block.drops:
+            samples, moved = against_b(run, block, keep_dropped=True)
+            if not samples:
+                raise CaseError(f"{run.name}: B with the dropped words kept gives the same samples")
+            report(f"    B with the dropped words kept: {samples} samples differ, as expected")

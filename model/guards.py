@@ -63,10 +63,10 @@ def format_problems(name, stim_lines, expect_lines):
     return problems
 
 
-def validate_files():
+def validate_files(runs=cases.RUNS, root=cases.CASES):
     problems = []
-    for builder in cases.RUNS:
-        folder = cases.CASES / builder.__name__
+    for builder in runs:
+        folder = root / builder.__name__
         stim_path, expect_path = folder / "stim.hex", folder / "expect.hex"
         if not stim_path.exists() or not expect_path.exists():
             problems.append(f"{builder.__name__}: files missing")

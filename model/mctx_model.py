@@ -34,6 +34,11 @@ END = 0xFF
 APB_BOUND = 64
 RESET_GAP = 15
 
+# Steppings
+# A and B share one RTL and behave alike. B1 drops late and extra burst words.
+STEPPINGS = ("a", "b", "b1")
+B1 = "b1"
+
 # APB reset flag: presetn falls in the cycle in which the slave raises PREADY
 # for the transfer on the bus. That transfer is cut and runs a second time
 # after the release, which ends at most this many cycles after the event edge.
@@ -148,15 +153,20 @@ class SymbolBuffer:
 
 
 class BurstInput:
-    def __init__(self, symbols):
+    def __init__(self, symbols, stepping="a"):
         self.symbols = symbols
+        self.stepping = stepping
         self.wcnt = [0] * CARRIERS
         self.write_half = 1
         self.holding = None
+        self.judged_from = None
         self.queue = []
         self.last_accept = None
         self.writes = []
         self.accepts = []
+        self.drops = []
+        self.sticky_drop = 0
+        self.sticky_before = 0
 
     def ready(self, edge):
         return edge >= F0 + 1 and self.holding is None
@@ -167,8 +177,22 @@ class BurstInput:
     def pending(self):
         return self.holding is not None or bool(self.queue)
 
+    def dropped_at(self, edge):
+        return bool(self.drops) and self.drops[-1][0] == edge
+
     def step(self, edge, window_open):
         ready = self.ready(edge)
+        self.sticky_before = self.sticky_drop
+
+        # Drop a held word that can no longer go into its own timeslot (B1)
+        # judged_from is None while the word waits for the next window.
+        if self.holding is not None and self.judged_from is not None and edge >= self.judged_from:
+            carrier, data, accepted = self.holding
+            if not window_open or self.wcnt[carrier] >= 5:
+                self.drops.append((edge, carrier, data, accepted))
+                self.sticky_drop = 1
+                self.holding = None
+                self.judged_from = None
 
         # Write the held word at a write edge
         if self.holding is not None and (edge - F0) % SLOT == 5 and window_open:
@@ -179,6 +203,7 @@ class BurstInput:
                 self.writes.append((edge, carrier, self.write_half, self.wcnt[carrier], data))
                 self.wcnt[carrier] += 1
                 self.holding = None
+                self.judged_from = None
 
         # Accept the offered word
         if ready and self.queue:
@@ -190,10 +215,20 @@ class BurstInput:
                 self.last_accept = edge
                 self.accepts.append((edge, event.a & 15, self.wcnt[event.a & 15]))
                 event.accepted = edge
+                if self.stepping == B1 and window_open:
+                    self.judged_from = edge + 1
 
-    def open_window(self, ts_bank):
+    def open_window(self, ts_bank, edge, window_open):
         self.wcnt = [0] * CARRIERS
         self.write_half = 1 - ts_bank
+
+        # Let a word that waited join the new timeslot (B1)
+        # It is judged from the next edge, because the counts of the old
+        # timeslot are still in place at the opening edge itself. A strobe
+        # taken at W closes the window at once, and the word then waits for
+        # the window after that.
+        if self.stepping == B1 and self.holding is not None and window_open:
+            self.judged_from = edge + 1
 
 
 # Context memory
@@ -641,11 +676,17 @@ def coef_address(word):
 class Block:
     """Memories kept across core resets, and the run of a stimulus list."""
 
-    def __init__(self):
+    def __init__(self, stepping="a"):
+        if stepping not in STEPPINGS:
+            raise ValueError(f"unknown stepping {stepping}")
+        self.stepping = stepping
+        self.race_margin = stepping != B1
         self.symbols = SymbolBuffer()
         self.context = ContextMemory()
         self.pfb = FilterBank()
         self.outputs = []
+        self.writes = []
+        self.drops = []
 
     # Register access
 
@@ -662,9 +703,17 @@ class Block:
             if write:
                 if data & 4:
                     core.sequencer.sticky_drop = 0
+
+                # Clear bit 4 unless a word is dropped at the same edge (B1)
+                if self.stepping == B1 and data & 16 and not core.burst.dropped_at(core.edge):
+                    core.burst.sticky_drop = 0
                 return 0, 0
             status = core.ts_bank | (core.sequencer.window_closed(core.edge) << 1)
             status |= core.sequencer.sticky_drop << 2 | 1 << 3
+
+            # Read bit 4 as it was before this edge (B1)
+            if self.stepping == B1:
+                status |= core.burst.sticky_before << 4
             return 0, status
         if address == 0x008:
             if write:
@@ -737,6 +786,8 @@ class Block:
         for edge in range(stop.edge + 1):
             core.step(edge, by_edge.get(edge, []))
         core.finish(stop)
+        self.writes += [(epoch, *write) for write in core.burst.writes]
+        self.drops += [(epoch, *drop) for drop in core.burst.drops]
         if stop.kind == CORE_RESET:
             self.epoch_base[epoch + 1] = self.absolute(epoch, stop.edge) + RESET_GAP
         return core.outputs
@@ -790,7 +841,7 @@ class Core:
         self.epoch = epoch
         self.edge = -1
         self.sequencer = FrameSequencer()
-        self.burst = BurstInput(block.symbols)
+        self.burst = BurstInput(block.symbols, block.stepping)
         self.modulator = Modulator(block.context, block.symbols)
         self.samples = SampleFile()
         self.remapper = Remapper(block.context)
@@ -804,7 +855,7 @@ class Core:
         self.apb_waiting = []
         self.applied = []
         self.pending_enables = []
-        self.marks = {"window": [], "strobe": [], "bank": [], "output_zero": {}, "frame_zero": {}}
+        self.marks = {"window": [], "strobe": [], "bank": [], "drop": [], "output_zero": {}, "frame_zero": {}}
 
     def step(self, edge, events):
         self.edge = edge
@@ -831,9 +882,10 @@ class Core:
                 self.pending_enables.remove(strobe)
 
         # Open the write window
-        last = self.sequencer.last()
-        if last is not None and edge == last.window_open:
-            self.burst.open_window(self.ts_bank)
+        # The opening edge W still counts when a strobe seen at W - 1 has
+        # closed the window again.
+        if any(strobe.window_open == edge for strobe in self.sequencer.taken):
+            self.burst.open_window(self.ts_bank, edge, not self.sequencer.window_closed(edge))
 
         # Modulator pass
         offset = edge - F0 - SWEEP_OFFSET
@@ -892,6 +944,8 @@ class Core:
             if event.kind == BURST:
                 self.burst.offer(event)
         self.burst.step(edge, not self.sequencer.window_closed(edge))
+        if self.burst.dropped_at(edge):
+            self.marks["drop"].append(edge)
 
         # APB transfers take effect at the end of their window
         for event in events:
@@ -918,7 +972,10 @@ class Core:
         # Burst words must not race the closing window
         # A late word whose first write edge comes three or more edges after
         # the strobe waits for the next window whatever the exact closing edge.
-        for strobe in self.sequencer.taken:
+        # B1 gives the exact edges of a late word, so its cases may place
+        # words right at the strobe.
+        guarded = self.sequencer.taken if self.block.race_margin else []
+        for strobe in guarded:
             for accepted, carrier, count in self.burst.accepts:
                 if strobe.seen - 24 <= accepted <= strobe.seen and count < 5:
                     if next_write_edge(accepted) >= strobe.seen + 3:
@@ -958,7 +1015,9 @@ class Core:
         if 0x100 <= address < 0x200 and write:
             marks = self.marks["window"]
         elif address == 0x004 and not write:
-            marks = self.marks["strobe"] + self.marks["window"] + self.marks["bank"]
+            marks = self.marks["strobe"] + self.marks["window"] + self.marks["bank"] + self.marks["drop"]
+        elif address == 0x004 and event.d & 16:
+            marks = self.marks["drop"]
         elif address == 0x008 and write:
             marks = self.marks["strobe"]
             reach = hi + 16

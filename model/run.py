@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # Model checks and case generation
 
+import argparse
 import sys
 import time
 from pathlib import Path
@@ -13,8 +14,9 @@ import cases
 import checks
 import guards
 import tables
+from mctx_model import B1, STEPPINGS
 
-USAGE = "usage: run.py check | cases | tables"
+USAGE = "usage: run.py check | cases [--stepping a|b|b1] [--out DIR] | tables"
 
 
 def run_check(name, function, must_pass):
@@ -48,14 +50,26 @@ def check():
     return 1 if failed else 0
 
 
-def generate_cases():
-    print("writing tests/cases", flush=True)
+def generate_cases(options=()):
+    parser = argparse.ArgumentParser(prog="run.py cases")
+    parser.add_argument("--stepping", choices=STEPPINGS, default="a")
+    parser.add_argument("--out", type=Path)
+    args = parser.parse_args(options)
+
+    # Keep the B1 cases away from those of A and B, which differ in bursts
+    root = (args.out or cases.CASES).resolve()
+    if args.stepping == B1 and root == cases.CASES.resolve():
+        print("FAIL  the B1 cases need a folder other than tests/cases (--out DIR)", flush=True)
+        return 1
+    runs = cases.RUNS_B1 if args.stepping == B1 else cases.RUNS
+    shown = root.relative_to(cases.ROOT) if root.is_relative_to(cases.ROOT) else root
+    print(f"writing {shown} for stepping {args.stepping}", flush=True)
     try:
-        cases.write_all(lambda line: print(line, flush=True))
+        cases.write_all(lambda line: print(line, flush=True), args.stepping, root)
     except cases.CaseError as error:
         print(f"FAIL  stimulus refused: {error}", flush=True)
         return 1
-    problems = guards.validate_files()
+    problems = guards.validate_files(runs, root)
     for problem in problems:
         print(f"FAIL  {problem}", flush=True)
     if problems:
@@ -75,9 +89,11 @@ def generate_tables():
 
 def main(argv):
     commands = {"check": check, "cases": generate_cases, "tables": generate_tables}
-    if len(argv) != 2 or argv[1] not in commands:
+    if len(argv) < 2 or argv[1] not in commands or (len(argv) > 2 and argv[1] != "cases"):
         print(USAGE, file=sys.stderr)
         return 2
+    if argv[1] == "cases":
+        return generate_cases(argv[2:])
     return commands[argv[1]]()
 
 
