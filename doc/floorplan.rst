@@ -499,6 +499,152 @@ global route overflow                     0
 design area, cells and macros             986,025 um2 (56%)
 ========================================  ==================
 
+Spare cells
+-----------
+
+The B stepping carries clusters of spare cells, so that a later fix of the
+logic can be made by a change of the metal layers alone. The ECO places them
+as its last placement step (``eco/spares.tcl``), after the slew and hold
+repair has been legalized and counted and before the changed nets are
+routed. Every cell of A keeps its place, because all other cells are locked
+while the detailed placer legalizes the spares.
+
+Every cluster holds the same 16 cells. The mix covers a small control fix of
+this RTL, in which a few AND-OR terms, inversions and one register are the
+usual need.
+
+=====================  =====  ==============================================
+cell                   count  use
+=====================  =====  ==============================================
+sg13g2_nand2_1         3      gating and decoding
+sg13g2_nor2_1          1      gating and decoding
+sg13g2_inv_1           2      polarity
+sg13g2_mux2_1          1      select
+sg13g2_xor2_1          1      compare or toggle
+sg13g2_a21o_1          2      AND-OR term, two because a fix often needs more
+sg13g2_buf_1           1      drive on a long new wire
+sg13g2_dlygate4sd3_1   1      hold delay
+sg13g2_sdfrbpq_1       1      register with asynchronous reset and scan pins
+sg13g2_antennanp       1      antenna diode for a new long wire
+sg13g2_tielo           1      low level for every spare input
+sg13g2_tiehi           1      high level for the fix, output left open
+=====================  =====  ==============================================
+
+The instances are named ``spare_cNN_`` followed by the cell name without its
+``sg13g2_`` prefix, with an index where a cell appears more than once (for
+example ``spare_c07_nand2_1_2`` and ``spare_c07_tielo``). The tie net of a
+cluster is ``spare_cNN_lo``.
+
+Grid
+~~~~
+
+The clusters stand on a grid of 180 by 125 um. That is one cluster in every
+22,500 um2, the same as on a 150 um square grid, with the shorter pitch
+across the band between the two macro rows. The 15 columns are centred on
+the core (x = 73.7 um + 180 um steps). The first of the five lines runs
+through the middle of the gap between u_context and the symbol buffer
+(y = 117 um), clear of both pin-edge strips, and the others follow at
+242, 367, 492 and 617 um. The settings are ``SPARE_PITCH_X``,
+``SPARE_PITCH_Y``, ``SPARE_FIRST_LINE`` and ``SPARE_REACH`` in the ECO
+settings file (``eco/settings.mk``).
+
+A grid point that falls in a macro keep-out (the macro and its 5 um halo), a
+pin-edge strip or a channel between two macros of a row is skipped. Of the 75
+points, 18 fall in a keep-out and 2 in the channels between u_pfb_bank2 and
+u_pfb_bank3 and between u_pfb_bank0 and u_pfb_bank1. Every other point had
+room, so the block carries 55 clusters (880 cells).
+
+Each point tries its own place and eight places half of ``SPARE_REACH``
+(25 um) away, and keeps the one that packs the cluster tightest. The cells
+are put on free sites nearest the centre, the widest first, and never in a
+keep-out, a pin-edge strip or a channel. All cells of a cluster lie within
+20.4 um (Manhattan) of its centre, and the detailed placer moved none of them.
+
+Ties and supplies
+~~~~~~~~~~~~~~~~~
+
+Every input of a cluster (28 pins) is on its sg13g2_tielo. The flip-flop's
+CLK, D, SCD, SCE and RESET_B are low, so that it is held in reset and joins
+no clock tree, reset tree or scan chain. All outputs and the sg13g2_tiehi
+output are left open, and the diode is not connected. The spares are joined
+to VDD and VSS by the global connection rules, like every other cell.
+
+The Liberty ``default_max_fanout`` is 8, and sign-off applies that limit to
+every net, but its fanout check does not count a tie net. With 28 loads on
+each tie net, sign-off reads a worst fanout of 8 on ``_33333_/Y``, so one low
+tie serves the cluster.
+
+Every spare but the flip-flop is marked dont_touch, which keeps later repairs
+from sizing, removing or using it. Note that a dont_touch cell can't have a
+pin moved to another net, so the fix must clear the mark on each spare it
+uses. The flip-flop is left free because a dont_touch flip-flop stops the
+clock tree builder.
+
+Change budget
+~~~~~~~~~~~~~
+
+The spares count against the ECO's limit of 3% of A's cells. The ECO's own
+report (``reports/5_eco_changes.txt``) stops the run above it, and ``make
+eco-changes`` counts the DEFs after routing.
+
+=====================================  ======
+cells                                  count
+=====================================  ======
+repair, added                          95
+repair, resized                        15
+antenna diodes of the routing          7
+spare cells                            880
+total                                  997
+limit (3% of 38,991)                   1,169
+=====================================  ======
+
+Coverage
+~~~~~~~~
+
+``make spare-distance`` reads B's final DEF and gives, for each kind of
+spare, the largest Manhattan distance from any logic cell (fill, tie, diode,
+spare and macro excluded) to the nearest spare of that kind. It fails above
+225 um. The grid leaves no logic cell of B more than 182 um from a grid
+point, a cluster's centre may lie 25 um off its point, and its cells lie
+within about 20 um of the centre. It is part of ``make checks-b``.
+
+Run E2, the B stepping of release 1.1 (``make gds-b`` at 8 threads), gives:
+
+=====================  =====  =================  =====================
+kind                   count  largest distance   farthest logic cell
+=====================  =====  =================  =====================
+sg13g2_nand2_1         165    186.4 um           output9106
+sg13g2_nor2_1          55     198.2 um           _55685_
+sg13g2_inv_1           110    194.2 um           output9106
+sg13g2_mux2_1          55     198.8 um           output9106
+sg13g2_xor2_1          55     190.6 um           output9106
+sg13g2_a21o_1          110    189.0 um           output9106
+sg13g2_buf_1           55     198.4 um           _55684_
+sg13g2_dlygate4sd3_1   55     195.4 um           _55683_
+sg13g2_sdfrbpq_1       55     207.1 um           output9106
+sg13g2_antennanp       55     195.3 um           wire7607
+sg13g2_tielo           55     200.5 um           _55683_
+sg13g2_tiehi           55     200.8 um           output9106
+=====================  =====  =================  =====================
+
+The farthest cells lie at the south edge of the pin gap (output9106, an
+output buffer at 1,626.7, 13.2 um) and along the pin edge of u_pfb_bank3
+(three gates near 2,320, 153 um), where the grid points over the south
+macros are skipped.
+
+Sign-off
+~~~~~~~~
+
+Sign-off counts every cell with a clock pin as a sink of the clock tree and
+every flip-flop as an end point of the logic, whatever drives them. Without
+an exception the frozen check fails on the 55 spare flip-flops::
+
+    fail clock_tree: 55 changes: spare_c00_sdfrbpq_1 (added), spare_c01_sdfrbpq_1 (added), ...
+    fail logic: 55 changes: spare_c00_sdfrbpq_1 (added), spare_c01_sdfrbpq_1 (added), ...
+
+The B configuration therefore lists ``spare_*`` under ``except`` of
+``[frozen]``, with that reason.
+
 Checks
 ------
 

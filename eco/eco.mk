@@ -8,7 +8,8 @@ ECO_OPENROAD = env PROJECT_ROOT=$(CURDIR) A_OUT=$(abspath $(A_OUT)) FLOW_OUT=$(a
 
 ECO_COMMON := eco/settings.mk eco/eco_common.tcl eco/func_b.sdc eco/shift_b.sdc constraints/func.sdc \
 	constraints/shift.sdc flow/settings.mk flow/backend_settings.mk flow/common.tcl flow/backend_common.tcl
-ECO_B_INPUTS := $(A_OUT)/final.odb $(A_OUT)/final.spef $(ECO_COMMON) eco/eco_b.tcl flow/slew_repair.tcl
+ECO_B_INPUTS := $(A_OUT)/final.odb $(A_OUT)/final.spef $(ECO_COMMON) eco/eco_b.tcl eco/spares.tcl \
+	flow/slew_repair.tcl
 ECO_FINAL_INPUTS := $(B_OUT)/5_eco.odb $(ECO_COMMON) eco/final_b.tcl
 ECO_GDS_INPUTS := $(B_OUT)/final.odb $(B_OUT)/final.def flow/gds_check.py
 

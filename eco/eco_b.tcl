@@ -354,6 +354,15 @@ dict for {name state} $frozen_before {
     }
 }
 
+# Place the spare cells
+# They come after the count of the repair, which the report below adds to.
+# The cell states are taken again, so that the tie nets count among the nets
+# to route.
+source $project/eco/spares.tcl
+set after [cell_states]
+set spare_ties [llength [lsearch -all -glob $spare_names *_tie*]]
+set total [expr {$changed + [llength $spare_names]}]
+
 # Report the placed repair before routing
 # New cells within 20 um of a macro's pin edge are listed, since hold
 # buffers there crowd the channels that the macro pins are reached through.
@@ -395,6 +404,9 @@ set report [open $flow_out/reports/5_eco_changes.txt w]
 puts $report "cells of A without fill $base_count, so at most $allowed may be added or resized"
 puts $report "added [llength $added], resized [llength $resized], together $changed"
 puts $report "hold buffers [llength [lsearch -all -glob $added hold*]]"
+puts $report "spare cells [llength $spare_names] in $spare_clusters clusters, $spare_ties of them ties"
+puts $report "repair and spares together $total"
+puts $report "cells changed while the spares were placed $spare_moved"
 puts $report "removed [llength $removed]"
 puts $report [format "moved %d existing cells, largest move %.2f um" [llength $moved] $largest_move]
 puts $report [format "new cells legalized up to %.2f um from their repair location (%s)" $new_far $new_far_name]
@@ -419,7 +431,7 @@ close $report
 puts [exec cat $flow_out/reports/5_eco_changes.txt]
 
 # Stop on a change outside the limits
-if {[llength $frozen_changes] || [llength $removed] || $changed > $allowed
+if {[llength $frozen_changes] || [llength $removed] || $total > $allowed || $spare_moved
     || $largest_move > $setting(ECO_MAX_MOVE)} {
     error "eco: the repair breaks the limits of the change, see $flow_out/reports/5_eco_changes.txt"
 }

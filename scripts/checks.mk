@@ -7,6 +7,7 @@ CHAINS ?= $(dir $(DB))reports/scan_chains.txt
 CHECK_OUT ?= build/scripts
 CHECK_THREADS ?= 4
 HOLD_SHARE_LIMIT ?= 8
+FOURSTATE_DESIGN ?= design.json
 
 CHECK_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CHECK_SRAMS := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
@@ -36,7 +37,8 @@ scan-shift:
 # Four-state reset simulation of the RTL and the netlist
 fourstate:
 	$(call write_check_netlist,fourstate)
-	python3 scripts/fourstate.py --rtl --liberty $(CHECK_LIBERTY) --sram-models $(CHECK_SRAM_MODELS) \
+	python3 scripts/fourstate.py --rtl --design $(FOURSTATE_DESIGN) --liberty $(CHECK_LIBERTY) \
+	  --sram-models $(CHECK_SRAM_MODELS) \
 	  --workdir $(CHECK_OUT)/fourstate/rtl
 	python3 scripts/fourstate.py --netlist $(call check_netlist,fourstate) --liberty $(CHECK_LIBERTY) \
 	  --sram-models $(CHECK_SRAM_MODELS) --workdir $(CHECK_OUT)/fourstate/netlist
@@ -78,7 +80,7 @@ checks: util hold-share sram-inputs fourstate scan-shift
 # The bad databases and netlists are made from DB, so that the bad inputs
 # follow the current design.
 CHECK_BAD := $(CHECK_OUT)/selftest
-checks-selftest: eco-changes-selftest
+checks-selftest: eco-changes-selftest spare-distance-selftest
 	mkdir -p $(CHECK_BAD)
 	DB=$(DB) NETLIST=$(CHECK_BAD)/netlist.v $(CHECK_OPENROAD) scripts/write_netlist.tcl
 	@echo "selftest: sram_inputs on an address register with a reset"
@@ -120,7 +122,7 @@ checks-selftest: eco-changes-selftest
 	  python3 scripts/antenna_strict.py --report tests/cases/antenna_bad/over_limit.lyrdb
 	@echo "selftest: PASS, every check rejected its bad input"
 
-.PHONY: clock-slew clock-slew-selftest eco-changes eco-changes-selftest checks-b
+.PHONY: clock-slew clock-slew-selftest eco-changes eco-changes-selftest spare-distance spare-distance-selftest checks-b
 
 # Clock tree slew at both corners and in both modes
 # CLOCK_SLEW_SDC_EXTRA names a file appended to each mode, with % standing for
@@ -221,6 +223,16 @@ eco-changes-selftest:
 	$(CHECK_EXPECT_FAIL) "no complete COMPONENTS section" $(CHECK_BAD)/eco_truncated.log \
 	  python3 scripts/eco_changes.py $(ECO_CASES)/a.def $(ECO_CASES)/b_truncated.def
 
+# Distance from the logic to the nearest spare of each kind
+spare-distance:
+	python3 scripts/spare_distance.py $(B_DEF)
+
+# Spare distance on a layout with one logic cell far from the only cluster
+spare-distance-selftest:
+	@echo "selftest: spare_distance on a logic cell 650 um from the only cluster"
+	$(CHECK_EXPECT_FAIL) "FAIL, sg13g2_nand2_1 .* over the limit" $(CHECK_BAD)/spare_distance.log \
+	  python3 scripts/spare_distance.py tests/cases/spares_bad/far_logic.def
+
 # Every check of the B stepping
 # The ECO leaves the flops and chains alone, so scan-shift reads A's chain
 # list. Each check runs even when an earlier one fails.
@@ -228,7 +240,8 @@ B_DB ?= build/flow/b/final.odb
 B_SPEF ?= $(dir $(B_DB))final.spef
 B_CHAINS ?= build/flow/a/reports/scan_chains.txt
 B_CHECK_OUT ?= build/scripts_b
-B_CHECKS := scan-shift fourstate sram-inputs util hold-share clock-report clock-slew eco-changes antenna-strict
+B_CHECKS := scan-shift fourstate sram-inputs util hold-share clock-report clock-slew eco-changes spare-distance \
+	antenna-strict
 checks-b:
 	@status=0; failed=; \
 	for check in $(B_CHECKS); do \

@@ -21,7 +21,8 @@ def main():
     parser = argparse.ArgumentParser(description='Check that no control output is unknown after reset')
     source = parser.add_mutually_exclusive_group(required=True)
     source.add_argument('--netlist')
-    source.add_argument('--rtl', action='store_true', help="simulate the RTL named in design.json")
+    source.add_argument('--rtl', action='store_true', help="simulate the RTL named in the design file")
+    parser.add_argument('--design', default='design.json', help='design file, from the project root')
     parser.add_argument('--liberty', required=True)
     parser.add_argument('--sram-models', nargs='+', required=True)
     parser.add_argument('--workdir', required=True)
@@ -40,10 +41,10 @@ def main():
     liberty.write_models(liberty.read(args.liberty), models, args.delay)
 
     if args.rtl:
-        with open(os.path.join(ROOT, 'design.json')) as handle:
+        with open(os.path.join(ROOT, args.design)) as handle:
             design = [os.path.join(ROOT, path) for path in json.load(handle)['files']]
         defines = []
-        label = 'RTL'
+        label = 'RTL of %s' % args.design
     else:
         design = [args.netlist]
         defines = ['-DNETLIST']

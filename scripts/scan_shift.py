@@ -28,14 +28,32 @@ def read_chains(path):
 
 
 def count_scan_flops(netlist, cells):
+    """Scan flops of the netlist, and the spares among them.
+
+    A scan flop whose clock pin is tied to a constant is a spare cell that
+    waits for a metal-only change, and belongs to no chain.
+    """
     scan_masters = {name for name, cell in cells.items() if 'SCD' in cell.pins and cell.sequential}
-    count = 0
     with open(netlist) as handle:
-        for line in handle:
-            words = line.split(None, 1)
-            if words and words[0] in scan_masters:
-                count += 1
-    return count
+        text = handle.read()
+    instances = re.findall(r'^\s*(\S+)\s+(\S+)\s*\((.*?)\);', text, re.M | re.S)
+    tied = set()
+    for master, _, body in instances:
+        if master.startswith('sg13g2_tie'):
+            tied.update(net.strip() for net in re.findall(r'\.L_(?:LO|HI)\(([^()]*)\)', body))
+    count = 0
+    spares = 0
+    for master, _, body in instances:
+        if master not in scan_masters:
+            continue
+        clock = re.search(r'\.CLK\(([^()]*)\)', body)
+        if clock is None:
+            raise ValueError('scan flop without a clock pin in %s' % netlist)
+        if clock.group(1).strip() in tied:
+            spares += 1
+        else:
+            count += 1
+    return count, spares
 
 
 def run(command, log, limit):
@@ -83,9 +101,10 @@ def main():
         print('scan_shift: FAIL, no usable chain list in %s' % args.chains)
         return 1
     cells = liberty.read(args.liberty)
-    flops = count_scan_flops(args.netlist, cells)
+    flops, spares = count_scan_flops(args.netlist, cells)
     total = sum(length for _, length in chains.values())
-    print('scan_shift: %d chains, %d flops listed, %d scan flops in %s' % (len(chains), total, flops, args.netlist))
+    print('scan_shift: %d chains, %d flops listed, %d scan flops in %s, and %d spare flops with a tied clock'
+          % (len(chains), total, flops, args.netlist, spares))
     if total != flops:
         print('scan_shift: FAIL, the chains hold %d flops and the netlist %d' % (total, flops))
         return 1

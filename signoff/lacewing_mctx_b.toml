@@ -16,6 +16,9 @@ gds = "$b_out/final.gds"
 [frozen]
 start = "$a_out/final.odb"
 keep = ["clock_tree", "pins", "outline", "logic", "placement", "ports"]
+# Spare cells added by the ECO
+except = ["spare_*"]
+reason = "the ECO adds spare cells for a metal-only fix with every input tied low, but the check counts each cell with a clock pin as a sink of the clock tree and each flip-flop as an end point of the logic, whatever drives them"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
