@@ -42,6 +42,7 @@ bench:
 -include scripts/checks.mk
 -include flow/views.mk
 -include eco/eco.mk
+-include eco/b1.mk
 
 # Constraints and taps on the placed database
 early: place
@@ -54,13 +55,14 @@ floorcheck: place
 	$(PYTHON) scripts/check_floorplan.py --expect-fail tests/cases/floorplan_utilization_bad
 	$(PYTHON) scripts/check_floorplan.py --expect-fail tests/cases/floorplan_outline_bad
 
-ci: lint model bench floorcheck early checks checks-selftest
+ci: lint model bench bench-b1 floorcheck early checks checks-selftest
 
-# Full sign-off of both steppings from a clean checkout, with the project's checks
-# Every step runs even when an earlier one fails, and the verdicts of both
+# Full sign-off of every stepping from a clean checkout, with the project's checks
+# Every step runs even when an earlier one fails, and the verdicts of all
 # steppings close the output.
 CONFIG_B := signoff/lacewing_mctx_b.toml
-signoff: gds gds-b
+CONFIG_B1 := signoff/lacewing_mctx_b1.toml
+signoff: gds gds-b gds-b1 synth-b1
 	mkdir -p build/signoff; status=0; \
 	signoff run $(CONFIG) -j $(NUM_CORES) --record --out build/signoff/full 2>&1 | tee build/signoff/full.log; \
 	test $${PIPESTATUS[0]} -eq 0 || status=1; \
@@ -71,11 +73,15 @@ signoff: gds gds-b
 	test $${PIPESTATUS[0]} -eq 0 || status=1; \
 	$(MAKE) checks-b && echo "make signoff: B project checks PASS" > build/signoff/checks_b.log \
 	  || { status=1; echo "make signoff: B project checks FAIL" > build/signoff/checks_b.log; }; \
-	$(MAKE) views-check && echo "make signoff: views of A and B PASS" > build/signoff/views.log \
-	  || { status=1; echo "make signoff: views of A and B FAIL" > build/signoff/views.log; }; \
-	grep -h "^SIGNOFF" build/signoff/full.log build/signoff/full_b.log; \
-	cat build/signoff/checks_a.log build/signoff/checks_b.log build/signoff/views.log; \
+	signoff run $(CONFIG_B1) -j $(NUM_CORES) --record --out build/signoff/full_b1 2>&1 | tee build/signoff/full_b1.log; \
+	test $${PIPESTATUS[0]} -eq 0 || status=1; \
+	$(MAKE) checks-b1 && echo "make signoff: B1 project checks PASS" > build/signoff/checks_b1.log \
+	  || { status=1; echo "make signoff: B1 project checks FAIL" > build/signoff/checks_b1.log; }; \
+	$(MAKE) views-check && echo "make signoff: views of A, B and B1 PASS" > build/signoff/views.log \
+	  || { status=1; echo "make signoff: views of A, B and B1 FAIL" > build/signoff/views.log; }; \
+	grep -h "^SIGNOFF" build/signoff/full.log build/signoff/full_b.log build/signoff/full_b1.log; \
+	cat build/signoff/checks_a.log build/signoff/checks_b.log build/signoff/checks_b1.log build/signoff/views.log; \
 	exit $$status
 
 clean:
-	rm -rf build/flow build/signoff
+	rm -rf build/flow build/signoff build/b1

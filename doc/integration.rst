@@ -2,9 +2,9 @@ Lacewing-MCTX integration
 =========================
 
 ``lacewing_mctx`` is placed in the chip as a hard block. It carries its own
-clock trees and power grid and leaves TopMetal2 to the chip. It comes in two
-steppings of the same RTL, and every view that you need at the top is built
-for both with ``make views``.
+clock trees and power grid and leaves TopMetal2 to the chip. It comes in
+three steppings, and every view that you need at the top is built for each
+with ``make views``.
 
 Steppings
 ---------
@@ -16,20 +16,34 @@ stepping's silicon raised the hold uncertainty to 60 ps and cut the
 transition limit to 0.8 ns on every core net, clock nets and SRAM pins
 included. The ECO keeps the clock tree, the SRAM and pin placement, every
 flop and every cell of A in place, and adds or resizes buffers and logic
-cells only.
+cells only. It also places spare cells in clusters over the standard-cell
+area (Lacewing-MCTX floorplan, Spare cells), so that a later logic fix can
+be made in the metal layers alone.
 
-================================  ===================================  ===================================
-item                              stepping A                           stepping B
-================================  ===================================  ===================================
-final database                    ``build/flow/a/final.odb``           ``build/flow/b/final.odb``
-made by                           ``make gds`` (``flow/``)             ``make gds-b`` (``eco/eco_b.tcl``
-                                                                       on A's final database and SPEF)
-views                             ``build/views/a/``                   ``build/views/b/``
-constraints                       ``constraints/func.sdc`` and         the same, each followed by
-                                  ``constraints/shift.sdc``            ``eco/func_b.sdc`` or
-                                                                       ``eco/shift_b.sdc``
-sign-off configuration            ``signoff/lacewing_mctx.toml``       ``signoff/lacewing_mctx_b.toml``
-================================  ===================================  ===================================
+Stepping B1 is such a fix. It is made from the routed B database by
+rewiring spare cells, and changes only Metal1 and the layers above it, so
+B's masks below Metal1 serve B1 unchanged. It fixes the burst input: a word
+that can't be written into the timeslot in which it was accepted is dropped
+and sets STATUS bit 4, where A and B shift that carrier's later bursts by
+one word (Lacewing-MCTX specification, Late and extra burst words in stepping
+B1). The ports, the pins, the outline and the clocks are those of B, and the
+register map gains only STATUS bit 4, which reads 0 in A and B.
+
+======================  ==============================  ==============================  ===============================
+item                    stepping A                      stepping B                      stepping B1
+======================  ==============================  ==============================  ===============================
+final database          ``build/flow/a/final.odb``      ``build/flow/b/final.odb``      ``build/flow/b1/final.odb``
+made by                 ``make gds`` (``flow/``)        ``make gds-b``                  ``make gds-b1``
+                                                        (``eco/eco_b.tcl`` on A's       (``eco/eco_b1.tcl`` on B's
+                                                        final database and SPEF)        final database)
+RTL                     ``rtl/``                        ``rtl/``                        ``rtl/`` with
+                                                                                        ``eco/b1/rtl.patch``
+views                   ``build/views/a/``              ``build/views/b/``              ``build/views/b1/``
+constraints             ``constraints/func.sdc`` and    the same, each followed by      as B
+                        ``constraints/shift.sdc``       ``eco/func_b.sdc`` or
+                                                        ``eco/shift_b.sdc``
+sign-off configuration  ``signoff/lacewing_mctx.toml``  ``signoff/lacewing_mctx_b.toml``  ``signoff/lacewing_mctx_b1.toml``
+======================  ==============================  ==============================  ===============================
 
 From B on, every view of ``build/views/b/`` replaces the view of the same
 name in ``build/views/a/``. The abstract, the pins, the outline and the
@@ -37,6 +51,11 @@ supplies are the same in both, so a chip floorplan made with A's abstract
 holds for B. The netlists, the timing models, the SPEF and the GDS change,
 and the constraints of B carry the larger hold uncertainty and the smaller
 transition limit.
+
+From B1 on, every view of ``build/views/b1/`` replaces that of B. B1 changes
+the netlists, the timing models, the SPEF and the GDS. Its abstract, pins,
+outline, supplies and constraints are those of B, so nothing at the top
+changes but the views themselves and the software that reads STATUS bit 4.
 
 The ECO script (``eco/eco_b.tcl`` with ``eco/eco_common.tcl`` and its
 settings in ``eco/settings.mk``) is part of the hand-off. Sign-off of B

@@ -20,16 +20,33 @@ lacewing_mctx-b,bench_active_carriers,16
 lacewing_mctx-b,bench_cycles,37352
 lacewing_mctx-b,bench_sample_interval_max_cycles,11
 lacewing_mctx-b,bench_sample_interval_min_cycles,11
-lacewing_mctx-b,cell_area_um2,605808
+lacewing_mctx-b,cell_area_um2,616992
 lacewing_mctx-b,core_area_um2,1.75112e+06
 lacewing_mctx-b,die_area_um2,1.82495e+06
 lacewing_mctx-b,excepted_endpoints,332
 lacewing_mctx-b,exceptions,24
-lacewing_mctx-b,hold_slack_ns,0.035698
+lacewing_mctx-b,hold_slack_ns,0.035672
 lacewing_mctx-b,max_delays_ns,67.1
 lacewing_mctx-b,period_ns,7.1
-lacewing_mctx-b,power_mw,56.5815
-lacewing_mctx-b,setup_slack_ns,0.13716
+lacewing_mctx-b,power_mw,56.5868
+lacewing_mctx-b,setup_slack_ns,0.136507
 lacewing_mctx-b,synth_cells,34953
 lacewing_mctx-b,timed_endpoints,17341
-lacewing_mctx-b,wire_length_um,2.02336e+06
+lacewing_mctx-b,wire_length_um,2.02767e+06
+lacewing_mctx-b1,bench_active_carriers,16
+lacewing_mctx-b1,bench_cycles,37352
+lacewing_mctx-b1,bench_sample_interval_max_cycles,11
+lacewing_mctx-b1,bench_sample_interval_min_cycles,11
+lacewing_mctx-b1,cell_area_um2,616992
+lacewing_mctx-b1,core_area_um2,1.75112e+06
+lacewing_mctx-b1,die_area_um2,1.82495e+06
+lacewing_mctx-b1,excepted_endpoints,332
+lacewing_mctx-b1,exceptions,24
+lacewing_mctx-b1,hold_slack_ns,0.035672
+lacewing_mctx-b1,max_delays_ns,67.1
+lacewing_mctx-b1,period_ns,7.1
+lacewing_mctx-b1,power_mw,56.6079
+lacewing_mctx-b1,setup_slack_ns,0.136507
+lacewing_mctx-b1,synth_cells,34713
+lacewing_mctx-b1,timed_endpoints,17353
+lacewing_mctx-b1,wire_length_um,2.03088e+06
