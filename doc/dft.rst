@@ -91,7 +91,13 @@ longest chain. scan_out is sampled before every rising edge. Chain n passes
 when its output equals its own input delayed by exactly its listed length for
 every shift after the first L. The listed lengths come from the chain report
 beside the database (``CHAINS=`` to give another), and their sum must equal
-the number of scan flops in the netlist. For a chain that fails, the script
+the number of scan flops in the netlist. A scan flop whose clock pin is tied
+to a constant is a spare cell of stepping B (Lacewing-MCTX floorplan, Spare
+cells). It belongs to no chain, and the script counts and reports it apart.
+Stepping B1 joins two spare flops to the core clock and stitches each into a
+core chain through a spare delay cell, so its ECO writes its own chain report
+(``build/flow/b1/reports/scan_chains.txt``) with those two chains one flop
+longer. For a chain that fails, the script
 names the input, delay and polarity that its output follows instead, if any
 (for example ``follows scan_in[6] after 742 shifts``). The build takes about
 70 s and the run under a second.
@@ -298,7 +304,10 @@ Results on the final database
 -----------------------------
 
 The figures come from the project's checks on the final databases of run
-A13 (stepping A) and run E1 (stepping B).
+A13 (stepping A) and run E1 (stepping B). ``make checks-b`` on run E2 (B with
+spare cells) and ``make checks-b1`` on run E3 (B1) passed every check in the
+same way, and the table after this one gives their figures where they
+differ.
 
 ==============  ===================================  ===================================
 check           A13                                  E1
@@ -316,6 +325,20 @@ antenna-strict  PASS, 28 markers, ratio 201.2 at     PASS, 28 markers, ratio 201
                 most                                 most
 eco-changes     not applicable                       PASS, 134 added and resized
                                                      (0.34%), no cell of A moved
+==============  ===================================  ===================================
+
+==============  ===================================  ===================================
+check           E2                                   E3
+==============  ===================================  ===================================
+scan-shift      PASS, 9 chains of 3,788 flops and    PASS, 9 chains of 3,790 flops and
+                55 spare flops                       53 spare flops
+util            PASS, 60.8% of the core              PASS, 60.8% of the core
+hold-share      PASS, 0.41%                          PASS, 0.41%
+clock-report    PASS at both corners, least room     PASS at both corners, least room
+                5 ps (u_symbol_buffer, fast)         5 ps (u_symbol_buffer, fast)
+eco-changes     PASS against A, 997 added and        PASS against B, nothing added,
+                resized (2.56%), no cell of A moved  resized or moved
+spare-distance  PASS, 207.1 um at most               not run
 ==============  ===================================  ===================================
 
 What the checks leave out

@@ -116,3 +116,9 @@ B1_UNIT_DIR ?= build/unit/mctx_regs_b1
 .PHONY: unit-b1
 unit-b1: b1-src
 	BUILD_DIR=$(CURDIR)/$(B1_UNIT_DIR) sh tests/unit/mctx_regs_b1_tb.sh $(B1_SRC)/rtl
+
+# Picture of the change for the run record
+.PHONY: plot-b1
+plot-b1: $(B1_OUT)/final.def
+	python3 eco/plot_b1.py $(B1_OUT)/final.def $(B1_OUT)/reports/5_eco_changes.txt \
+	  $(B1_OUT)/reports/b1_wires.txt runs/b1_change.png

@@ -72,6 +72,13 @@ A13  slew mended without repair_design           sign-off, PASS     +0.148 ns   
 E1   stepping B by ECO on A13                     sign-off, PASS     +0.137 ns   0.000 ns    +0.036 ns  0         0      605,810 um2          backend_09_stepping_b.rst
 C3   make signoff, clean checkout of 338cae9      sign-off, PASS     +0.148 ns   0.000 ns    +0.056 ns  0         0      604,139 um2          backend_10_clean_checkout.rst
 C4   make signoff, clean checkout of 2942902      sign-off, PASS     +0.148 ns   0.000 ns    +0.056 ns  0         0      604,139 um2          backend_10_clean_checkout.rst
+F1   A from the fixed outline                     final              not read    not read    not read   0         0      same as A13          (Lacewing-MCTX floorplan)
+E2   stepping B with 55 spare clusters            sign-off, PASS     +0.137 ns   0.000 ns    +0.036 ns  0         0      616,992 um2          backend_11_spares_and_b1.rst
+D1   B1 patch on a trial B, first version         sign-off, FAIL     -1.169 ns   not read    not read   0         0      not read             backend_11_spares_and_b1.rst
+D2   write kept on the holding flag               sign-off, FAIL     +0.137 ns   0.000 ns    +0.027 ns  0         0      not read             backend_11_spares_and_b1.rst
+D3   B1 on the spare grid, least-detour chain     sign-off, PASS     +0.137 ns   0.000 ns    +0.021 ns  0         0      616,803 um2          backend_11_spares_and_b1.rst
+D4   scan link through a spare delay cell         final              +0.324 ns   0.000 ns    +0.034 ns  0         0      not read             backend_11_spares_and_b1.rst
+E3   stepping B1 by metal-only change on E2       sign-off, PASS     +0.137 ns   0.000 ns    +0.036 ns  0         0      616,992 um2          backend_11_spares_and_b1.rst
 ===  ===========================================  =================  ==========  ==========  =========  ========  =====  ===================  ==========================
 
 The B4 antenna nets are mended inside the route stage, which B3 did not yet
@@ -100,3 +107,13 @@ and sign-off's records equal those of A13 and E1.
 
 The release runs of A13 and E1 with ``signoff run --release`` are in
 ``release_1_0.rst``.
+
+F1 is ``make gds`` at 8 threads with the die and core fixed as figures, and
+its final DEF is that of A13 byte for byte. E2 and E3 are stepping B with
+spare cells and stepping B1, built from F1 with ``make gds-b`` and ``make
+gds-b1`` at 8 threads. Their figures are sign-off's own at B's 60 ps of hold
+uncertainty, and both were recorded. D1 to D4 were trials of the B1 script
+at 4 threads on copies of B. D1 and D2 ran sign-off only for equivalence,
+structure, frozen, slack, electrical, crossings and rtl, D3 for eleven
+checks without drc, lvs and ir, and D4 stopped at the flow's own final
+report, whose figures its row gives. D2 failed on slew only.

@@ -12,57 +12,67 @@ antenna.
 
 ## Status
 
-Release 1.0 of the block holds two steppings of the same RTL, frozen at
-commit 254f8d7. Stepping A is the block as placed and routed (run A13).
-Stepping B is made from A's routed database by an ECO for 60 ps of hold
-uncertainty and a 0.8 ns transition limit (run E1). Both give SIGNOFF PASS
-and pass every project check, and `signoff run --release` passed on both
-(Release 1.0, in `runs/`).
+Release 1.1 of the block holds three steppings. Stepping A is the block as
+placed and routed from the RTL frozen at commit 254f8d7 (run A13). Stepping
+B is made from A's routed database by an ECO for 60 ps of hold uncertainty
+and a 0.8 ns transition limit, and carries 55 clusters of spare cells (run
+E2). Stepping B1 is a metal-only change on B's routed database that fixes
+the burst input with those spares: a word that can't be written into the
+timeslot in which it was accepted is dropped and sets STATUS bit 4 (run E3;
+Lacewing-MCTX specification, Late and extra burst words in stepping B1). Its
+RTL and testbench are a patch in `eco/b1/` that make applies to a copy. The
+die and core are fixed as figures in the flow settings, and A rebuilt from
+them byte for byte (run F1).
 
-`make signoff` from a clean checkout rebuilt both steppings from the RTL,
-signed both off with `--record`, ran every project check and checked the
-views of both, and passed: run C3 on commit 338cae9 in 113 min and run C4
-on commit 2942902 in 118 min, at 8 threads (Back end 10, in `runs/`). Both
-rebuilt A13 and E1 exactly: the same final DEF of each stepping, and
-sign-off records equal to those of A13 and E1.
+All three give SIGNOFF PASS and pass every project check. The figures of A
+are those of release 1.0. B and B1 were signed off with `--record` (runs E2
+and E3, recorded in `runs/signoff.csv`), and `make checks-b` and `make
+checks-b1` passed on them.
 
 The table gives the targets of the specification against sign-off's figures
-of runs A13 and E1 (Runs, recorded in `runs/signoff.csv`), which runs C3 and
-C4 gave again, and the project's checks on their final databases.
+and the project's checks on the final databases (Runs, in `runs/`).
 
-| target | limit | A (run A13) | B (run E1) |
-|---|---|---|---|
-| setup WNS, slow corner, both modes | >= 0 at 7.10 ns, 0.21 ns uncertainty | +0.148 ns | +0.137 ns |
-| hold WNS, all corners, both modes | >= 0; 40 ps uncertainty for A, 60 ps for B | +0.056 ns | +0.036 ns |
-| max transition, core nets and SRAM pins | 1.2 ns for A, 0.8 ns for B | no pin over | no pin over (worst 0.729 ns) |
-| clock-tree slew at every tree pin, both corners | 0.8 ns | 0.395 ns | 0.395 ns |
-| SRAM clock lead | within each macro's derived window, both corners | 9 of 9 macros | 9 of 9 macros |
-| static IR drop per rail | 3% | 0.45% VDD, 0.10% VSS | 0.45% VDD, 0.10% VSS |
-| DRC and LVS | clean, no waiver | clean | clean |
-| stricter antenna deck | ratio 200, up to 220 stands | 201.2 at most | 201.2 at most |
-| hold-buffer share | under 8% of cell area | 0.42% | 0.42% |
-| ECO change | at most 3% added or resized, no move over 10 um | | 0.34%, no cell of A moved |
-| equivalence with A's synthesized netlist | proved | proved | proved (3788 registers, 1758 macro inputs) |
-| output interval, 16 carriers | exactly 11 cycles | 11 to 11 cycles | same RTL |
-| testbench, coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 100% lines, 99% branches; 27 of 30 and 20 of 20 | same RTL |
-| cells (logic, no buffers or ties) | about 32,000 planned, at most 64,000 | 28,355 | same netlist plus 134 cells |
-| die | at most 1,824,955 um2 | 2,667.36 x 684.18 um | same |
-| power, workload | none | 56.6 mW | 56.6 mW |
+| target | limit | A (run A13) | B (run E2) | B1 (run E3) |
+|---|---|---|---|---|
+| setup WNS, slow corner, both modes | >= 0 at 7.10 ns, 0.21 ns uncertainty | +0.148 ns | +0.137 ns | +0.137 ns |
+| hold WNS, all corners, both modes | >= 0; 40 ps uncertainty for A, 60 ps for B and B1 | +0.056 ns | +0.036 ns | +0.036 ns |
+| max transition, core nets and SRAM pins | 1.2 ns for A, 0.8 ns for B and B1 | no pin over | no pin over (worst 0.701 ns) | no pin over (worst 0.775 ns) |
+| clock-tree slew at every tree pin, both corners | 0.8 ns | 0.395 ns | 0.395 ns | 0.395 ns |
+| SRAM clock lead | within each macro's derived window, both corners | 9 of 9 macros | 9 of 9 macros | 9 of 9 macros |
+| static IR drop per rail | 3% | 0.45% VDD, 0.10% VSS | 0.45% VDD, 0.10% VSS | 0.45% VDD, 0.10% VSS |
+| DRC and LVS | clean, no waiver | clean | clean | clean |
+| stricter antenna deck | ratio 200, up to 220 stands | 201.2 at most | 201.2 at most | 201.1 at most |
+| hold-buffer share | under 8% of cell area | 0.42% | 0.41% | 0.41% |
+| ECO change | at most 3% added or resized, no move over 10 um | | 2.56% with 880 spares, no cell of A moved | none added, removed or moved; 16 spares rewired, 49 nets rerouted, +3,213 um of wire |
+| equivalence with the synthesized netlist | proved | proved | proved against A's (3788 registers) | proved against the patched RTL's (3790 registers) |
+| scan | every flop in a chain | 3788 flops in 9 chains | same, 55 spare flops outside | 3790 flops in 9 chains, 53 spare flops outside |
+| output interval, 16 carriers | exactly 11 cycles | 11 to 11 cycles | same RTL | 11 to 11 cycles |
+| testbench, coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 100% lines, 99% branches; 27 of 30 and 20 of 20 | same RTL | 100% lines, 99% branches; 27 of 30 and 20 of 20 |
+| spare reach | every logic cell near a spare of each kind | | 207.1 um at most (limit 225 um) | |
+| die | at most 1,824,955 um2 | 2,667.36 x 684.18 um | same | same |
+| power, workload | none | 56.6 mW | 56.6 mW | 56.6 mW |
 
 What is open:
 
 - The B stepping's ECO reads setup before routing on stale parasitics of the
   nets it buffered (Lacewing-MCTX design review, row M7). It changed
-  nothing in run E1.
+  nothing in runs E1 and E2.
 - The lead trim of A keeps 50 ps of hold slack at A's 40 ps uncertainty,
-  which is 30 ps at B's 60 ps (row M6). It did not bind on A13, and B's
-  hold passed at 60 ps.
+  which is 30 ps at B's 60 ps (row M6). It did not bind on A13, and the hold
+  of B and B1 passed at 60 ps.
 - The clock report and the clock-slew check refuse a SPEF that names nets
   or pins the database lacks or leaves a routed net out (row M3), but a
   SPEF of other routing of the same nets and pins would still pass.
 - The earliest interface register of `u_symbol_buffer` lies 7 ps (A) and
-  6 ps (B) above the low end of its lead window at the fast corner, so that
-  window has little room.
+  5 ps (B and B1) above the low end of its lead window at the fast corner,
+  so that window has little room.
+- In B1 a drop and a STATUS write of 1 to bit 4 at the same core edge are
+  checked only at the register block (unit test), since the APB crossing
+  hides that edge from the ports. STATUS bit 4 names neither the carrier
+  nor the timeslot of a dropped word (design review, rows V5 and V6).
+- The open-window net that B1 taps reads 0.775 ns of slew at the slow
+  corner, 25 ps inside the limit, because its new loads lie up to 200 um
+  from its driver.
 - The B ECO repeats some of A's routed-repair steps (antenna rounds, cell
   bookkeeping, final stage) instead of sharing them, since moving them into
   a shared file would change A's hashed inputs and rebuild A.
@@ -83,7 +93,7 @@ What is open:
 
 The project needs the machine's `signoff` command (the sign-off checks),
 Verilator, Yosys, OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, KLayout,
-Python 3 with NumPy, and the IHP SG13G2 kit in `$PDK_ROOT`. Only a `signoff` run
+Python 3 with NumPy, GNU patch, and the IHP SG13G2 kit in `$PDK_ROOT`. Only a `signoff` run
 that ends with SIGNOFF PASS is signed off.
 
 ## Building and testing
@@ -93,27 +103,33 @@ The test command is
     make ci
 
 It lints the RTL, runs the reference model's proofs, runs the sign-off
-function checks on the RTL (`lock`, `design`, `bench`), runs the flow through
-global placement, holds the placed design to the floorplan and scan targets,
-and runs `signoff run --early` on the placed database.
+function checks on the RTL (`lock`, `design`, `bench`) and on the patched
+copy of B1 (`design`, `bench`), runs the flow through global placement,
+holds the placed design to the floorplan and scan targets, and runs
+`signoff run --early` on the placed database.
 
 Other targets: `make model` (model proofs), `make cases` (regenerate the
 testbench cases from the model), `make unit` (unit testbenches), `make place`
 (the flow to global placement), `make gds` (clock trees, routing, the
 routed repair, the final database and the GDS of stepping A) and
 `make gds-b` (the ECO of stepping B on A's final database, its final
-database and GDS). Every stage is rebuilt when the content of its inputs
+database and GDS), `make b1-src` (the patched copy of the RTL, testbench and
+cases of B1 in `build/b1/src`), `make synth-b1` (its synthesis), `make
+gds-b1` (the metal-only change of B1 on B's final database, its final
+database and GDS), `make bench-b1` and `make unit-b1` (B1's bench and
+register unit test). Every stage is rebuilt when the content of its inputs
 changes. `build/` holds every result and can be a link to a folder
-elsewhere. The final databases are `build/flow/a/final.odb` and
-`build/flow/b/final.odb`.
+elsewhere. The final databases are `build/flow/a/final.odb`,
+`build/flow/b/final.odb` and `build/flow/b1/final.odb`.
 
-`make signoff` builds both steppings to GDS and runs `signoff run` in full
-with `--record` on each. After each run it runs the project's own checks on
-that stepping's final database: scan shift, four-state simulation,
-utilization, hold-buffer share, SRAM input drivers, the clock report, the
-clock-tree slew, the stricter antenna deck, and for B the ECO changes
-against A. It then checks the hand-off views of both and ends with the
-verdict of each stepping. `make views` writes the views for chip
-integration (GDS, LEF, Liberty per corner, netlists with and without
-supplies, SPEF per corner and SDC per mode) into `build/views/a/` and
-`build/views/b/` (Lacewing-MCTX integration, Views).
+`make signoff` builds all three steppings to GDS and runs `signoff run` in
+full with `--record` on each. After each run it runs the project's own
+checks on that stepping's final database: scan shift, four-state
+simulation, utilization, hold-buffer share, SRAM input drivers, the clock
+report, the clock-tree slew, the stricter antenna deck, for B the ECO
+changes against A and the spare reach, and for B1 the changes against B. It
+then checks the hand-off views of all three and ends with the verdict of
+each stepping. `make views` writes the views for chip integration (GDS,
+LEF, Liberty per corner, netlists with and without supplies, SPEF per corner
+and SDC per mode) into `build/views/a/`, `build/views/b/` and
+`build/views/b1/` (Lacewing-MCTX integration, Views).
