@@ -591,5 +591,5 @@ V6 and V7 were reasoned.
      - minor
      - The patch takes its spares nearest the cells that each one connects,
        and keeps the count compare off the drop gates on its way to the
-       write, which a first trial had put 0.77 ns over the period.
-     - B1 sign-off setup at both corners.
+       write, which trial run D1 had put 1.169 ns over the period.
+     - B1 sign-off setup at both corners (run E3, +0.137 ns).

@@ -645,6 +645,24 @@ an exception the frozen check fails on the 55 spare flip-flops::
 The B configuration therefore lists ``spare_*`` under ``except`` of
 ``[frozen]``, with that reason.
 
+Use in stepping B1
+~~~~~~~~~~~~~~~~~~
+
+Stepping B1 rewires 16 spares of five clusters in the west of the core
+(``eco/eco_b1.tcl`` with the gate patch ``eco/b1/patch.tcl``). Each role of
+the patch takes the free spare of its kind nearest the cells that it
+connects. A spare flip-flop's clock joins the nearest ungated core_clk leaf
+that already clocks the burst input or the registers and has at most 7
+loads, its reset and scan enable join the nearest nets of their kind with a
+free load, and it is stitched into the core chain link that it lengthens
+least, through the spare delay cell of its cluster. A tie-high pin takes the
+tiehi cell of its own cluster, which then gets a net. The script stops where
+a net that the patch taps already has 8 loads, so that such a tap must be
+written into the patch through a spare buffer. A net that breaks the antenna
+rules after routing joins the spare diode nearest the gate that breaks them.
+Run E3 needed neither. Its spares, rerouted nets and wire are in the run
+record (Back end 11).
+
 Checks
 ------
 

@@ -94,11 +94,36 @@ resolved constraints only: C4 writes them without a driving cell on any
 input (Modes and constraints). Take the views from a build of commit
 2942902 or later.
 
+Release 1.1
+-----------
+
+Release 1.1 adds stepping B1 and puts spare cells into stepping B. A is
+that of release 1.0. Its die and core are now fixed figures of the flow, and
+A rebuilt from them gave the same final DEF (run F1). B is run E2, B1 is run
+E3, and all three pass ``signoff run --release``, every project check and
+the views check (Release 1.1, in ``runs/``).
+
+==================================  ==================  ==================  ==================
+sign-off figure                     A (A13)             B (E2)              B1 (E3)
+==================================  ==================  ==================  ==================
+setup WNS, slow corner, both modes  +0.148 ns           +0.137 ns           +0.137 ns
+hold WNS, all corners, both modes   +0.056 ns at 40 ps  +0.036 ns at 60 ps  +0.036 ns at 60 ps
+static IR drop, VDD                 0.45%               0.45%               0.45%
+DRC and LVS                         clean               clean               clean
+cell area, without macros           604,139 um2         616,992 um2         616,992 um2
+power, workload                     56.55 mW            56.59 mW            56.61 mW
+==================================  ==================  ==================  ==================
+
+B's views of release 1.1 replace those of release 1.0. The spare cells
+change its netlists, timing models, SPEF and GDS, but not its abstract,
+pins or constraints. B1's registers differ from B's only in STATUS bit 4,
+and software that runs on A or B reads that bit as 0.
+
 Views
 -----
 
-``make views`` writes the views of A into ``build/views/a/`` and those of B
-into ``build/views/b/``. ``make views-one`` builds one set, for the database
+``make views`` writes the views of A into ``build/views/a/``, those of B
+into ``build/views/b/`` and those of B1 into ``build/views/b1/``. ``make views-one`` builds one set, for the database
 and folder that you give in ``VIEWS_DB`` and ``VIEWS_OUT``, and the GDS is
 then taken from the database's folder. The views are built again only when
 the content of the database, the GDS, ``flow/views.tcl``, the constraints or
@@ -294,7 +319,7 @@ Some of the views are only as good as the kit data behind them:
 Checking the views
 ------------------
 
-``make views-check`` builds the views of both steppings if needed and then
+``make views-check`` builds the views of all three steppings if needed and then
 runs ``scripts/check_views.py`` on each set. The script reads every file back and
 fails on a missing file, a wrong macro name or size, a port of the RTL top
 missing from the abstract, the models or the netlists, an extra signal pin,

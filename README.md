@@ -41,7 +41,7 @@ and the project's checks on the final databases (Runs, in `runs/`).
 | SRAM clock lead | within each macro's derived window, both corners | 9 of 9 macros | 9 of 9 macros | 9 of 9 macros |
 | static IR drop per rail | 3% | 0.45% VDD, 0.10% VSS | 0.45% VDD, 0.10% VSS | 0.45% VDD, 0.10% VSS |
 | DRC and LVS | clean, no waiver | clean | clean | clean |
-| stricter antenna deck | ratio 200, up to 220 stands | 201.2 at most | 201.2 at most | 201.1 at most |
+| stricter antenna deck | ratio 200, up to 220 stands | 201.2 at most | 201.1 at most | 201.1 at most |
 | hold-buffer share | under 8% of cell area | 0.42% | 0.41% | 0.41% |
 | ECO change | at most 3% added or resized, no move over 10 um | | 2.56% with 880 spares, no cell of A moved | none added, removed or moved; 16 spares rewired, 49 nets rerouted, +3,213 um of wire |
 | equivalence with the synthesized netlist | proved | proved | proved against A's (3788 registers) | proved against the patched RTL's (3790 registers) |
