@@ -101,7 +101,8 @@ Release 1.1 adds stepping B1 and puts spare cells into stepping B. A is
 that of release 1.0. Its die and core are now fixed figures of the flow, and
 A rebuilt from them gave the same final DEF (run F1). B is run E2, B1 is run
 E3, and all three pass ``signoff run --release``, every project check and
-the views check (Release 1.1, in ``runs/``).
+the views check (Release 1.1, in ``runs/``). ``make signoff`` from a clean
+checkout of commit 3adc07b rebuilt all three exactly and passed (run C5).
 
 ==================================  ==================  ==================  ==================
 sign-off figure                     A (A13)             B (E2)              B1 (E3)

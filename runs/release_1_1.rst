@@ -36,3 +36,8 @@ power, workload      56.55 mW            56.59 mW            56.61 mW
 
 ``make views-check`` wrote and checked the views of all three steppings in
 the same working tree, with no miss in any of them.
+
+``make signoff`` from a clean checkout of commit 3adc07b (run C5) then
+rebuilt all three steppings, ended with SIGNOFF PASS for each, every project
+check and the views check passed, and its records equal those above (Back
+end 12).

@@ -79,6 +79,7 @@ D2   write kept on the holding flag               sign-off, FAIL     +0.137 ns  
 D3   B1 on the spare grid, least-detour chain     sign-off, PASS     +0.137 ns   0.000 ns    +0.021 ns  0         0      616,803 um2          backend_11_spares_and_b1.rst
 D4   scan link through a spare delay cell         final              +0.324 ns   0.000 ns    +0.034 ns  0         0      not read             backend_11_spares_and_b1.rst
 E3   stepping B1 by metal-only change on E2       sign-off, PASS     +0.137 ns   0.000 ns    +0.036 ns  0         0      616,992 um2          backend_11_spares_and_b1.rst
+C5   make signoff, clean checkout of 3adc07b      sign-off, PASS     +0.148 ns   0.000 ns    +0.056 ns  0         0      604,139 um2          backend_12_clean_checkout.rst
 ===  ===========================================  =================  ==========  ==========  =========  ========  =====  ===================  ==========================
 
 The B4 antenna nets are mended inside the route stage, which B3 did not yet
@@ -117,3 +118,7 @@ at 4 threads on copies of B. D1 and D2 ran sign-off only for equivalence,
 structure, frozen, slack, electrical, crossings and rtl, D3 for eleven
 checks without drc, lvs and ir, and D4 stopped at the flow's own final
 report, whose figures its row gives. D2 failed on slew only.
+
+C5 ran ``make signoff`` from a clean checkout of commit 3adc07b and rebuilt
+A, B and B1 from the RTL and the patch. Its row gives stepping A; its B and
+B1 figures equal those of E2 and E3, and it rebuilt F1, E2 and E3 exactly.

@@ -24,10 +24,16 @@ RTL and testbench are a patch in `eco/b1/` that make applies to a copy. The
 die and core are fixed as figures in the flow settings, and A rebuilt from
 them byte for byte (run F1).
 
-All three give SIGNOFF PASS and pass every project check. The figures of A
-are those of release 1.0. B and B1 were signed off with `--record` (runs E2
-and E3, recorded in `runs/signoff.csv`), and `make checks-b` and `make
-checks-b1` passed on them.
+All three give SIGNOFF PASS, pass every project check and pass `signoff
+run --release` (Release 1.1, in `runs/`). `make signoff` from a clean
+checkout of commit 3adc07b rebuilt all three from the RTL and the B1 patch,
+signed each off with `--record`, ran every project check and checked the
+views of all three, and passed in 146 min (run C5, Back end 12, in `runs/`).
+It rebuilt F1, E2 and E3 exactly, and its records equal theirs. The figures come from the
+databases that commit 3adc07b builds: A is that of release 1.0, and B and
+B1 were signed off with `--record` (runs E2 and E3, recorded in
+`runs/signoff.csv`), with `make checks-b` and `make checks-b1` passed on
+them.
 
 The table gives the targets of the specification against sign-off's figures
 and the project's checks on the final databases (Runs, in `runs/`).
