@@ -43,6 +43,9 @@ bench:
 -include flow/views.mk
 -include eco/eco.mk
 -include eco/b1.mk
+-include flow/c.mk
+-include scripts/pins.mk
+-include scripts/power.mk
 
 # Constraints and taps on the placed database
 early: place

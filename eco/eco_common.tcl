@@ -36,19 +36,6 @@ proc read_corner_spef {spef} {
     read_spef -corner fast $spef
 }
 
-# Note every cell, its master and place
-proc cell_state {inst} {
-    return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-}
-
-proc cell_states {} {
-    set states {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        dict set states [$inst getName] [cell_state $inst]
-    }
-    return $states
-}
-
 proc physical_master {name} {
     return [expr {[string match sg13g2_fill_* $name] || [string match sg13g2_decap_* $name]}]
 }

@@ -4,9 +4,9 @@ BACKEND_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 BACKEND_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 BACKEND_SRAMS := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
 BACKEND_COMMON := constraints/func.sdc flow/settings.mk flow/backend_settings.mk flow/common.tcl \
-	flow/backend_common.tcl
+	flow/backend_common.tcl $(FLOW_SETTINGS_EXTRA) $(FLOW_STEPPING_INPUTS)
 
-BACKEND_CTS_INPUTS := $(FLOW_OUT)/3_place.odb $(BACKEND_COMMON) flow/cts.tcl
+BACKEND_CTS_INPUTS := $(FLOW_OUT)/3_place.odb $(BACKEND_COMMON) flow/cts.tcl $(FLOW_CTS_INPUTS)
 BACKEND_GRT_INPUTS := $(FLOW_OUT)/4_cts.odb $(BACKEND_COMMON) flow/grt.tcl
 BACKEND_ROUTE_INPUTS := $(FLOW_OUT)/5_1_grt.odb $(BACKEND_COMMON) flow/route.tcl
 BACKEND_ECO_INPUTS := $(FLOW_OUT)/5_route.odb $(BACKEND_COMMON) flow/eco_plan.tcl flow/eco.tcl flow/sram_clocks.tcl \

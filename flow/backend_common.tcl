@@ -3,13 +3,8 @@
 source $::env(PROJECT_ROOT)/flow/common.tcl
 
 # Read the back-end settings
-set settings_file [open $project/flow/backend_settings.mk]
-foreach line [split [read $settings_file] "\n"] {
-    if {[regexp {^export\s+(\w+)\s*=\s*(.*?)\s*$} $line -> name value]} {
-        set setting($name) $value
-    }
-}
-close $settings_file
+read_settings $project/flow/backend_settings.mk
+read_stepping_settings
 
 # Read the functional constraints with the tree built
 # Port delays then refer to the register nearest the mean clock arrival.
@@ -17,7 +12,7 @@ proc read_built_constraints {} {
     global project platform
     set_dont_use {sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2}
     set ::clock_tree_built 1
-    read_sdc $project/constraints/func.sdc
+    read_flow_sdc
     source $platform/setRC.tcl
 }
 

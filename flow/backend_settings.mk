@@ -19,6 +19,8 @@ export SRAM_TAP_EARLY = 0.2
 export SRAM_TAP_REACH = 1400
 
 # Repair after the tree
+export SLEW_LIMIT = 1.2
+export FANOUT_MEND = load_slew6798/X
 export SLEW_MARGIN = 33
 export CAP_MARGIN = 10
 export CTS_SETUP_MARGIN = 0.3

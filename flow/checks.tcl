@@ -14,12 +14,33 @@ proc check_constraints {messages} {
 
 # Unconstrained endpoints, unclocked registers and loops
 proc check_timing_setup {} {
-    global failures
+    global failures setting
     utl::teeStringBegin
-    check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
+    if {[info exists setting(SPARE_CELLS)]} {
+        check_setup -verbose -unconstrained_endpoints -multiple_clock -loops -generated_clocks
+    } else {
+        check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
+    }
     foreach line [split [utl::teeStringEnd] "\n"] {
         if {[string trim $line] ne ""} {
             lappend failures "timing setup: $line"
+        }
+    }
+
+    # Find registers without a clock, spare flops on their tie excepted
+    # The timer's own list stops after 50 pins, and a layout with spares
+    # holds more unclocked flops than that.
+    if {[info exists setting(SPARE_CELLS)]} {
+        foreach pin [all_registers -clock_pins] {
+            if {[llength [get_property $pin clocks]]} {
+                continue
+            }
+            set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+            set net [[$inst findITerm CLK] getNet]
+            if {![string match spare_c* [$inst getName]] || $net eq "NULL"
+                || ![string match spare_c*_lo [$net getName]]} {
+                lappend failures "timing setup: [get_full_name $pin] has no clock"
+            }
         }
     }
 }

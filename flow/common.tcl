@@ -8,21 +8,55 @@ set flow_out $::env(FLOW_OUT)
 set_thread_count $::env(FLOW_THREADS)
 
 # Read the flow settings
-set settings_file [open $project/flow/settings.mk]
-foreach line [split [read $settings_file] "\n"] {
-    if {[regexp {^export\s+(\w+)\s*=\s*(.*?)\s*$} $line -> name value]} {
-        set setting($name) $value
+# A stepping's own settings file (FLOW_SETTINGS_EXTRA) is read after the
+# shared ones and overrides them.
+proc read_settings {path} {
+    global setting
+    set settings_file [open $path]
+    foreach line [split [read $settings_file] "\n"] {
+        if {[regexp {^export\s+(\w+)\s*=\s*(.*?)\s*$} $line -> name value]} {
+            set setting($name) $value
+        }
+    }
+    close $settings_file
+}
+proc read_stepping_settings {} {
+    global project
+    if {[info exists ::env(FLOW_SETTINGS_EXTRA)] && $::env(FLOW_SETTINGS_EXTRA) ne ""} {
+        read_settings $project/$::env(FLOW_SETTINGS_EXTRA)
     }
 }
-close $settings_file
+read_settings $project/flow/settings.mk
+read_stepping_settings
+
+# Constraints of the stepping
+proc read_flow_sdc {} {
+    global project setting
+    read_sdc $project/constraints/func.sdc
+    if {[info exists setting(SDC_EXTRA)]} {
+        read_sdc $project/$setting(SDC_EXTRA)
+    }
+}
 
 # Read the slow and fast timing views
-define_corners slow fast
+# A stepping whose clock tree is sized against the clock-pin slew of the
+# typical corner reads that corner too.
+if {[info exists setting(CLOCK_LEAF_SLEW)]} {
+    define_corners slow fast typ
+} else {
+    define_corners slow fast
+}
 read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 foreach sram $srams {
     read_liberty -corner slow $sram_dir/lib/${sram}_slow_1p08V_125C.lib
     read_liberty -corner fast $sram_dir/lib/${sram}_fast_1p32V_m55C.lib
+}
+if {[info exists setting(CLOCK_LEAF_SLEW)]} {
+    read_liberty -corner typ $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+    foreach sram $srams {
+        read_liberty -corner typ $sram_dir/lib/${sram}_typ_1p20V_25C.lib
+    }
 }
 
 # Find a memory by its wrapper instance
@@ -45,4 +79,17 @@ proc macro_box {name} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     return [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
         [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+}
+
+# Note every cell, its master and place
+proc cell_state {inst} {
+    return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+proc cell_states {} {
+    set states {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set states [$inst getName] [cell_state $inst]
+    }
+    return $states
 }

@@ -8,7 +8,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 file mkdir $flow_out/reports
 file delete {*}[glob -nocomplain $flow_out/reports/4_cts_*]
-read_sdc $project/constraints/func.sdc
+read_flow_sdc
 source $platform/setRC.tcl
 set_dont_use {sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set_route_layers
@@ -26,9 +26,16 @@ foreach inst [$block getInsts] {
 puts "cts: [llength $macros] macro clock pins taken off clk"
 
 # Build the core and APB trees
+set tree_options {}
+if {[info exists setting(CTS_SINK_BUFFER)]} {
+    lappend tree_options -sink_clustering_buffer $setting(CTS_SINK_BUFFER)
+}
+if {[info exists setting(CTS_DUMMY_LOADS)] && !$setting(CTS_DUMMY_LOADS)} {
+    lappend tree_options -dont_use_dummy_load
+}
 clock_tree_synthesis -root_buf $setting(CTS_ROOT_BUFFER) -buf_list $setting(CTS_BUFFERS) \
     -sink_clustering_enable -sink_clustering_size $setting(CTS_CLUSTER_SIZE) \
-    -sink_clustering_max_diameter $setting(CTS_CLUSTER_DIAMETER) \
+    -sink_clustering_max_diameter $setting(CTS_CLUSTER_DIAMETER) {*}$tree_options \
     -distance_between_buffers $setting(CTS_BUF_DISTANCE) -repair_clock_nets -apply_ndr none
 
 # Split clock nets over the fanout limit
@@ -80,6 +87,11 @@ puts "cts: [split_clock_fanout $setting(CLOCK_MAX_FANOUT)] buffers added under c
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Size the tree's drivers for power
+if {[info exists setting(CLOCK_LEAF_SLEW)]} {
+    source $project/flow/clock_power.tcl
+}
 
 # Clock latency of a pin at one corner, midway between early and late
 proc pin_latency {pin corner} {

@@ -8,19 +8,6 @@ set dbu [$block getDbUnitsPerMicron]
 read_built_constraints
 set_route_layers
 
-# Note every cell, its master and place
-proc cell_state {inst} {
-    return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-}
-
-proc cell_states {} {
-    set states {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        dict set states [$inst getName] [cell_state $inst]
-    }
-    return $states
-}
-
 # Net driven by an output pin
 proc pin_net {name} {
     lassign [split $name /] inst pin
@@ -56,7 +43,7 @@ puts "eco: [apply_sram_clock_plan $sram_clock_plan] cells added to the macro clo
 # repair had passed on placement parasitics, so the routed block is
 # repaired to the tree stage's target once more, on the extraction.
 source $project/flow/slew_repair.tcl
-set slew_limit 1.2
+set slew_limit $setting(SLEW_LIMIT)
 set slew_target [expr {$slew_limit * (1.0 - $setting(SLEW_MARGIN) / 100.0)}]
 puts "eco: [mend_extracted_slew $slew_target $slew_limit slow] nets mended over $slew_target ns"
 
@@ -68,20 +55,23 @@ buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # Mend the fanout miss of the first sign-off run
-# Sign-off saw a fanout of 9 on load_slew6798, so four of its loads move to
-# a new buffer. Its slew miss at wire5603/A is left to the repair above.
-set net [pin_net load_slew6798/X]
-set loads {}
-foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-        lassign [$iterm getAvgXY] -> x y
-        lappend loads [list $x $y "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+# Sign-off saw a fanout of 9 on load_slew6798 of A, so four of its loads
+# move to a new buffer. Its slew miss at wire5603/A is left to the repair
+# above.
+foreach driver $setting(FANOUT_MEND) {
+    set net [pin_net $driver]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [$iterm getAvgXY] -> x y
+            lappend loads [list $x $y "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        }
     }
+    set group [lrange [lsort -integer -index 0 $loads] 0 3]
+    set x [expr {([lindex $group 0 0] + [lindex $group end 0]) / 2.0 / $dbu}]
+    set y [expr {([lindex $group 0 1] + [lindex $group end 1]) / 2.0 / $dbu}]
+    buffer_loads $net [lmap load $group {lindex $load 2}] sg13g2_buf_4 $x $y
 }
-set group [lrange [lsort -integer -index 0 $loads] 0 3]
-set x [expr {([lindex $group 0 0] + [lindex $group end 0]) / 2.0 / $dbu}]
-set y [expr {([lindex $group 0 1] + [lindex $group end 1]) / 2.0 / $dbu}]
-buffer_loads $net [lmap load $group {lindex $load 2}] sg13g2_buf_4 $x $y
 
 # Buffer every macro output that runs far to its load
 # A macro output has a single load, where insert_buffer fails during an

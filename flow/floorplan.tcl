@@ -10,7 +10,7 @@ foreach sram $srams {
 }
 read_verilog $flow_out/synth.v
 link_design lacewing_mctx
-read_sdc $project/constraints/func.sdc
+read_flow_sdc
 source $platform/setRC.tcl
 
 set db [ord::get_db]

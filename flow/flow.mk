@@ -6,13 +6,22 @@ FLOW_THREADS ?= 8
 FLOW_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 FLOW_ORFS_RESULTS := $(FLOW_OUT)/orfs/results/ihp-sg13g2/lacewing_mctx/base
 FLOW_OPENROAD = env PROJECT_ROOT=$(CURDIR) FLOW_OUT=$(CURDIR)/$(FLOW_OUT) FLOW_THREADS=$(FLOW_THREADS) \
-	openroad -no_init -threads $(FLOW_THREADS) -exit
+	FLOW_SETTINGS_EXTRA=$(FLOW_SETTINGS_EXTRA) openroad -no_init -threads $(FLOW_THREADS) -exit
+
+# A stepping's own settings, the files they name, and its netlist
+# FLOW_SYNTH_FROM names a netlist synthesized elsewhere, which is copied in
+# place of a synthesis run.
+FLOW_SETTINGS_EXTRA ?=
+FLOW_STEPPING_INPUTS ?=
+FLOW_CTS_INPUTS ?=
+FLOW_SYNTH_FROM ?=
 
 FLOW_SYNTH_INPUTS := design.json $(FLOW_RTL) constraints/func.sdc flow/config.mk
 FLOW_FLOORPLAN_INPUTS := $(FLOW_OUT)/synth.v constraints/func.sdc flow/settings.mk flow/common.tcl \
-	flow/floorplan.tcl flow/scan_replace.tcl flow/pins.tcl flow/pdn.tcl
+	flow/floorplan.tcl flow/scan_replace.tcl flow/pins.tcl flow/pdn.tcl $(FLOW_SETTINGS_EXTRA) $(FLOW_STEPPING_INPUTS)
 FLOW_PLACE_INPUTS := $(FLOW_OUT)/2_floorplan.odb constraints/func.sdc flow/settings.mk flow/common.tcl \
-	flow/place.tcl flow/pins.tcl flow/scan_stitch.tcl flow/report.tcl flow/checks.tcl
+	flow/place.tcl flow/pins.tcl flow/scan_stitch.tcl flow/report.tcl flow/checks.tcl $(FLOW_SETTINGS_EXTRA) \
+	$(FLOW_STEPPING_INPUTS)
 
 .PHONY: synth floorplan place flow-force
 synth: $(FLOW_OUT)/synth.v
@@ -40,6 +49,12 @@ $(FLOW_OUT)/place.hash: $(FLOW_OUT)/2_floorplan.odb flow-force
 	$(call flow_hash,$(FLOW_PLACE_INPUTS))
 
 # Synthesis in ORFS
+ifneq ($(FLOW_SYNTH_FROM),)
+$(FLOW_OUT)/synth.v: $(FLOW_SYNTH_FROM)
+	mkdir -p $(@D)/logs
+	cp $< $@.new
+	mv $@.new $@
+else
 $(FLOW_OUT)/synth.v: $(FLOW_OUT)/synth.hash
 	@echo "synth: ORFS synthesis of lacewing_mctx"
 	env -u MAKEFLAGS -u MAKELEVEL make -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
@@ -47,6 +62,7 @@ $(FLOW_OUT)/synth.v: $(FLOW_OUT)/synth.hash
 	cp $(FLOW_ORFS_RESULTS)/1_2_yosys.v $@.new
 	mv $@.new $@
 	cp $(FLOW_OUT)/orfs/reports/ihp-sg13g2/lacewing_mctx/base/synth_stat.txt $(FLOW_OUT)/logs/synth_stat.txt
+endif
 
 # Floorplan, macros, pins, scan flops and power grid
 $(FLOW_OUT)/2_floorplan.odb: $(FLOW_OUT)/floorplan.hash

@@ -1,5 +1,11 @@
 # Pin placement by edge
 
+# Take the pins of another stepping from its file
+if {[info exists setting(PIN_FILE)]} {
+    source $project/$setting(PIN_FILE)
+    return
+}
+
 proc ports_matching {patterns} {
     set names {}
     foreach bterm [[ord::get_db_block] getBTerms] {

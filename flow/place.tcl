@@ -10,7 +10,7 @@ file delete {*}[glob -nocomplain $flow_out/reports/3_place_*]
 
 # Read the constraints and keep what the timer said about them
 utl::teeStringBegin
-read_sdc $project/constraints/func.sdc
+read_flow_sdc
 set sdc_messages [utl::teeStringEnd]
 source $platform/setRC.tcl
 
@@ -59,6 +59,14 @@ repair_timing -setup -setup_margin $setting(SETUP_MARGIN) -skip_last_gasp -repai
 detailed_placement
 optimize_mirroring
 global_connect
+
+# Place the spare clusters
+# A stepping with spares places them beside the legalized logic, so that
+# the tree and the repairs of later stages find them in place.
+if {[info exists setting(SPARE_CELLS)]} {
+    source $project/eco/spares.tcl
+    file rename -force $flow_out/reports/5_eco_spares.txt $flow_out/reports/3_place_spares.txt
+}
 
 # Report at the slow corner
 estimate_parasitics -placement

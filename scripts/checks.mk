@@ -224,8 +224,9 @@ eco-changes-selftest:
 	  python3 scripts/eco_changes.py $(ECO_CASES)/a.def $(ECO_CASES)/b_truncated.def
 
 # Distance from the logic to the nearest spare of each kind
+SPARE_SETTINGS ?= eco/settings.mk
 spare-distance:
-	python3 scripts/spare_distance.py $(B_DEF)
+	python3 scripts/spare_distance.py $(B_DEF) --settings $(SPARE_SETTINGS)
 
 # Spare distance on a layout with one logic cell far from the only cluster
 spare-distance-selftest:
