@@ -58,14 +58,15 @@ floorcheck: place
 	$(PYTHON) scripts/check_floorplan.py --expect-fail tests/cases/floorplan_utilization_bad
 	$(PYTHON) scripts/check_floorplan.py --expect-fail tests/cases/floorplan_outline_bad
 
-ci: lint model bench bench-b1 floorcheck early checks checks-selftest
+ci: lint model bench bench-b1 floorcheck early checks checks-selftest early-c power-split-selftest
 
 # Full sign-off of every stepping from a clean checkout, with the project's checks
 # Every step runs even when an earlier one fails, and the verdicts of all
 # steppings close the output.
 CONFIG_B := signoff/lacewing_mctx_b.toml
 CONFIG_B1 := signoff/lacewing_mctx_b1.toml
-signoff: gds gds-b gds-b1 synth-b1
+CONFIG_C := signoff/lacewing_mctx_c.toml
+signoff: gds gds-b gds-b1 synth-b1 gds-c
 	mkdir -p build/signoff; status=0; \
 	signoff run $(CONFIG) -j $(NUM_CORES) --record --out build/signoff/full 2>&1 | tee build/signoff/full.log; \
 	test $${PIPESTATUS[0]} -eq 0 || status=1; \
@@ -80,11 +81,16 @@ signoff: gds gds-b gds-b1 synth-b1
 	test $${PIPESTATUS[0]} -eq 0 || status=1; \
 	$(MAKE) checks-b1 && echo "make signoff: B1 project checks PASS" > build/signoff/checks_b1.log \
 	  || { status=1; echo "make signoff: B1 project checks FAIL" > build/signoff/checks_b1.log; }; \
-	$(MAKE) views-check && echo "make signoff: views of A, B and B1 PASS" > build/signoff/views.log \
-	  || { status=1; echo "make signoff: views of A, B and B1 FAIL" > build/signoff/views.log; }; \
-	grep -h "^SIGNOFF" build/signoff/full.log build/signoff/full_b.log build/signoff/full_b1.log; \
-	cat build/signoff/checks_a.log build/signoff/checks_b.log build/signoff/checks_b1.log build/signoff/views.log; \
+	signoff run $(CONFIG_C) -j $(NUM_CORES) --record --out build/signoff/full_c 2>&1 | tee build/signoff/full_c.log; \
+	test $${PIPESTATUS[0]} -eq 0 || status=1; \
+	$(MAKE) views-check && echo "make signoff: views of A, B, B1 and C PASS" > build/signoff/views.log \
+	  || { status=1; echo "make signoff: views of A, B, B1 and C FAIL" > build/signoff/views.log; }; \
+	$(MAKE) checks-c && echo "make signoff: C project checks PASS" > build/signoff/checks_c.log \
+	  || { status=1; echo "make signoff: C project checks FAIL" > build/signoff/checks_c.log; }; \
+	grep -h "^SIGNOFF" build/signoff/full.log build/signoff/full_b.log build/signoff/full_b1.log build/signoff/full_c.log; \
+	cat build/signoff/checks_a.log build/signoff/checks_b.log build/signoff/checks_b1.log build/signoff/checks_c.log \
+	  build/signoff/views.log; \
 	exit $$status
 
 clean:
-	rm -rf build/flow build/signoff build/b1
+	rm -rf build/flow build/signoff build/b1 build/views

@@ -24,7 +24,7 @@ views-c-check:
 C_DB ?= $(C_OUT)/final.odb
 C_CHECK_OUT ?= build/scripts_c
 C_CHECKS := scan-shift fourstate sram-inputs util hold-share clock-report clock-slew spare-distance antenna-strict \
-	pin-compare insertion-compare
+	pin-compare insertion-compare pin-file-check pin-compare-selftest insertion-compare-selftest power-split-selftest
 .PHONY: checks-c
 checks-c: b1-src
 	@status=0; failed=; \
@@ -41,3 +41,8 @@ checks-c: b1-src
 	done; \
 	if [ $$status -eq 0 ]; then echo "checks-c: PASS, $(C_CHECKS)"; else echo "checks-c: FAIL in$$failed"; fi; \
 	exit $$status
+
+# Constraints and taps of C on its placed database
+.PHONY: early-c
+early-c: place-c
+	signoff run $(CONFIG_C) --early $(C_OUT)/3_place.odb --out build/signoff/early_c

@@ -21,11 +21,13 @@ views:
 	$(MAKE) views-one VIEWS_DB=build/flow/a/final.odb VIEWS_OUT=build/views/a
 	$(MAKE) views-one VIEWS_DB=build/flow/b/final.odb VIEWS_OUT=build/views/b VIEWS_SDC_EXTRA=eco/%_b.sdc
 	$(MAKE) views-one VIEWS_DB=build/flow/b1/final.odb VIEWS_OUT=build/views/b1 VIEWS_SDC_EXTRA=eco/%_b.sdc
+	$(MAKE) views-one VIEWS_DB=build/flow/c/final.odb VIEWS_OUT=build/views/c VIEWS_SDC_EXTRA=eco/%_b.sdc
 
 views-check:
 	$(MAKE) views-one-check VIEWS_DB=build/flow/a/final.odb VIEWS_OUT=build/views/a
 	$(MAKE) views-one-check VIEWS_DB=build/flow/b/final.odb VIEWS_OUT=build/views/b VIEWS_SDC_EXTRA=eco/%_b.sdc
 	$(MAKE) views-one-check VIEWS_DB=build/flow/b1/final.odb VIEWS_OUT=build/views/b1 VIEWS_SDC_EXTRA=eco/%_b.sdc
+	$(MAKE) views-one-check VIEWS_DB=build/flow/c/final.odb VIEWS_OUT=build/views/c VIEWS_SDC_EXTRA=eco/%_b.sdc
 
 views-one: $(VIEWS_FILES)
 
