@@ -10,7 +10,8 @@ second reading of the plan and were checked against the design as it stands.
 Rows N1 to N11 come from a review of the specification, and rows M1 to M7
 from a review of the macro clock plan as it was changed after routing. Rows
 H1 and H2 were found after release 1.0. Rows P1 to P5 come from the review of
-the plan for release 1.1, and rows V1 to V7 from the review of the B1 change.
+the plan for release 1.1, rows V1 to V7 from the review of the B1 change, and
+rows Q1 to Q5 from the review of the plan for stepping C.
 
 Findings of the plan review
 ---------------------------
@@ -593,3 +594,73 @@ V6 and V7 were reasoned.
        and keeps the count compare off the drop gates on its way to the
        write, which trial run D1 had put 1.169 ns over the period.
      - B1 sign-off setup at both corners (run E3, +0.137 ns).
+
+Review of the stepping C plan
+-----------------------------
+
+The plan for stepping C, an all-layer revision of B1 with a clock tree built
+for power, was reviewed against the requirements alone before it was built.
+Every row was reasoned from the kit's Liberty, sign-off's limits and the
+released tree, and then covered by the runs and checks named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Q1
+     - The plan took its saving from leaves of 20 to 30 sinks. The kit's
+       Liberty and sign-off hold every net, clock nets included, to a fanout
+       of 8, and the flow's fanout split would put the drivers back, so
+       3,790 flip-flops need at least 474 leaf nets whatever the clustering.
+     - serious
+     - Leaves keep 8 sinks or fewer. The saving comes from the size of each
+       leaf driver and from the levels and repeaters above the leaves.
+     - C sign-off electrical (fanout on every net, clock nets included) and
+       the clock report on C.
+   * - Q2
+     - A goal of 48.0 mW lay outside the plan's own estimate, which rested
+       on Q1's leaves. With fanout 8, smaller leaf drivers save about
+       5.7 mW and the trunk 2 to 4 mW, less about 0.5 mW for slew and hold
+       repair.
+     - serious
+     - The plan carries a power budget, and the goal is 50.0 mW, which the
+       budget reaches with margin. Clock gating may take more where the
+       power report gives its reason.
+     - C sign-off goal power_mw, and the power split in C's run record.
+   * - Q3
+     - Leaf drivers sized against the 0.8 ns limit alone would miss
+       sign-off's 150 ps clock-pin slew at the typical corner, the corner of
+       the power figure (a sg13g2_buf_2 on about 118 fF rises in 0.25 ns
+       there).
+     - serious
+     - Each driver of register clock pins takes the smallest size that meets
+       150 ps at the typical corner.
+     - C sign-off clocks (clock_slew_ps) and the clock-tree slew check on C.
+   * - Q4
+     - C can't replace B1 at the chip unchanged. The flow places the pins
+       again after global placement, next to the placed logic, so they move,
+       and a leaner tree changes the insertion delay by which the chip brings
+       ``clk`` early (2.09 ns slow, 1.08 ns fast).
+     - serious
+     - C takes its pins from a file written from B1's database, its LEF pins
+       are compared with B1's, and its insertion delay is held within 0.1 ns
+       of B1's at both corners, or the integration notes give C's own
+       figures and say that the chip re-times.
+     - The LEF pin comparison and the insertion delay comparison in
+       checks-c, the pin file check, and C's views.
+   * - Q5
+     - The east delay-line banks hang from the root net, so a faster register
+       tree lowers their SRAM clock lead one for one, and u_pfb_bank3 leaves
+       its window below a cut of about 0.46 ns. A trim only delays A_CLK and
+       can't mend that.
+     - medium
+     - The clock-tree plan states a lower bound on the east registers'
+       latency at both corners and keeps that delay in the east end of the
+       tree.
+     - The clock report's SRAM lead windows on C at both corners.
+

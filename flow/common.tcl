@@ -41,11 +41,11 @@ proc read_flow_sdc {} {
 # Read the slow and fast timing views
 # A stepping whose clock tree is sized against the clock-pin slew of the
 # typical corner reads that corner too.
+set flow_corners {slow fast}
 if {[info exists setting(CLOCK_LEAF_SLEW)]} {
-    define_corners slow fast typ
-} else {
-    define_corners slow fast
+    lappend flow_corners typ
 }
+define_corners {*}$flow_corners
 read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 foreach sram $srams {
@@ -92,4 +92,13 @@ proc cell_states {} {
         dict set states [$inst getName] [cell_state $inst]
     }
     return $states
+}
+
+# Read an extraction back for every corner
+# With the corners loaded at once, the extractor's own figures leave the
+# clock wires out of the arrivals.
+proc read_corner_spefs {spef} {
+    foreach corner $::flow_corners {
+        read_spef -corner $corner $spef
+    }
 }

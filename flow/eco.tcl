@@ -30,8 +30,7 @@ set before [cell_states]
 global_route -start_incremental
 
 # Read the planning session's extraction for each corner
-read_spef -corner slow $flow_out/5_route.spef
-read_spef -corner fast $flow_out/5_route.spef
+read_corner_spefs $flow_out/5_route.spef
 
 # Set the macro clock leads as planned on the extraction
 source $project/flow/sram_clocks.tcl
@@ -78,7 +77,9 @@ foreach driver $setting(FANOUT_MEND) {
 # incremental global route, so each buffer is wired by hand. An output whose
 # load lies more than 250 um away can carry more than the macro's 64 fF once
 # routed (u_ifft_buf0 A_DOUT[41] at 64.03 fF, u_ifft_buf1 A_DOUT[51] at
-# 84.05 fF), so its buffer goes 8 um from the pin on the logic side.
+# 84.05 fF), so its buffer goes 8 um from the pin on the logic side. Where
+# MACRO_OUTPUT_CAP is set, an output whose extracted load exceeds it is
+# buffered too.
 set dout_count 0
 foreach macro [$block getInsts] {
     if {![[$macro getMaster] isBlock]} {
@@ -94,6 +95,13 @@ foreach macro [$block getInsts] {
         }
         lassign [$macro_pin getAvgXY] -> pin_x pin_y
         set far 0
+        if {[info exists setting(MACRO_OUTPUT_CAP)]} {
+            set load [[[sta::find_pin "[$macro getName]/[[$macro_pin getMTerm] getName]"] net] capacitance \
+                [sta::find_scene slow] max]
+            if {$load > $setting(MACRO_OUTPUT_CAP) * 1e-15} {
+                set far 1
+            }
+        }
         foreach iterm [$net getITerms] {
             if {[$iterm isInputSignal]} {
                 lassign [$iterm getAvgXY] -> x y
@@ -142,8 +150,16 @@ foreach inst $locked {
 }
 
 # Take the wires off every net whose pins were added, resized or moved
+# The nets that the extraction found split are routed again too.
 set after [cell_states]
 set touched {}
+set split_file [open $flow_out/5_2_eco_split_nets.txt]
+foreach name [split [string trim [read $split_file]] "\n"] {
+    if {$name ne ""} {
+        dict set touched $name [$block findNet $name]
+    }
+}
+close $split_file
 dict for {name state} $after {
     if {[dict exists $before $name] && [dict get $before $name] eq $state} {
         continue

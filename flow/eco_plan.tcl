@@ -12,11 +12,20 @@ read_built_constraints
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $flow_out/5_route.spef
 
+# List the nets whose wires leave a pin apart
+# The router can join two subnets through two input pins of one cell, which
+# its own check counts as connected and the extraction does not. Such nets
+# are routed again in the repair.
+if {[catch {exec python3 $project/scripts/spef_opens.py $flow_out/5_route.spef \
+        --list $flow_out/5_2_eco_split_nets.txt} message]} {
+    if {![file exists $flow_out/5_2_eco_split_nets.txt]} {
+        error "spef_opens: $message"
+    }
+}
+puts $message
+
 # Read the extraction back for each corner
-# With both corners loaded, the extractor's own figures leave the clock
-# wires out of the arrivals.
-read_spef -corner slow $flow_out/5_route.spef
-read_spef -corner fast $flow_out/5_route.spef
+read_corner_spefs $flow_out/5_route.spef
 
 # Plan the macro clock leads
 # Each head keeps its master, because a new head made the router lay the

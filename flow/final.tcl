@@ -23,8 +23,11 @@ write_verilog -remove_cells $physical_cells $flow_out/final.v
 # The extraction is read back for each corner, as in the routed repair.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $flow_out/final.spef
-read_spef -corner slow $flow_out/final.spef
-read_spef -corner fast $flow_out/final.spef
+if {[catch {exec python3 $project/scripts/spef_opens.py $flow_out/final.spef} message]} {
+    error "final: $message"
+}
+puts $message
+read_corner_spefs $flow_out/final.spef
 report_stage 6_final
 report_clock_skew > $flow_out/reports/6_final_skew.rpt
 report_clock_min_period >> $flow_out/reports/6_final_skew.rpt

@@ -33,3 +33,6 @@ export CLOCK_LEAF_SLEW = 0.11
 # Repair against the 0.8 ns limit
 export SLEW_LIMIT = 0.8
 export FANOUT_MEND =
+# Sign-off reads the extracted capacitance 12% heavier than the flow, so a
+# macro output over 54 fF here can break the macro's 64 fF there.
+export MACRO_OUTPUT_CAP = 54

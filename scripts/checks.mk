@@ -82,6 +82,9 @@ checks: util hold-share sram-inputs fourstate scan-shift
 CHECK_BAD := $(CHECK_OUT)/selftest
 checks-selftest: eco-changes-selftest spare-distance-selftest
 	mkdir -p $(CHECK_BAD)
+	@echo "selftest: spef_opens on a tie net joined only through two pins of one cell"
+	$(CHECK_EXPECT_FAIL) "spare_c01_lo leaves 2 of 4 pins apart" $(CHECK_BAD)/spef_opens.log \
+	  python3 scripts/spef_opens.py tests/cases/spef_opens_bad/split.spef
 	DB=$(DB) NETLIST=$(CHECK_BAD)/netlist.v $(CHECK_OPENROAD) scripts/write_netlist.tcl
 	@echo "selftest: sram_inputs on an address register with a reset"
 	$(CHECK_EXPECT_FAIL) "driven by addr_q_reg\[3\], whose RESET_B is on rst_n" $(CHECK_BAD)/sram_inputs.log \
