@@ -163,7 +163,11 @@ proc fit_cluster {cells free center_x center_y reach row_height site_width} {
 # A kind that appears more than once gets an index.
 set db [ord::get_db]
 set diode $setting(ANTENNA_DIODE)
-set mix [concat $setting(SPARE_CELLS) sg13g2_tielo sg13g2_tiehi]
+set low_ties 1
+if {[info exists setting(SPARE_LOW_TIES)]} {
+    set low_ties $setting(SPARE_LOW_TIES)
+}
+set mix [concat $setting(SPARE_CELLS) [lrepeat $low_ties sg13g2_tielo] sg13g2_tiehi]
 set kind_count {}
 foreach master $mix {
     dict incr kind_count $master
@@ -266,7 +270,7 @@ foreach entry $clusters {
     foreach cell $cells {
         dict set masters [lindex $cell 0] [lindex $cell 2]
     }
-    set low_tie ""
+    set low_tie {}
     set inputs {}
     foreach place $places {
         lassign $place name x y
@@ -280,12 +284,14 @@ foreach entry $clusters {
         lappend spare_names $name
         dict set spare_places $name [list $x $y]
         if {$master eq "sg13g2_tielo"} {
-            set low_tie $name
+            lappend low_tie $name
         } elseif {$master ne $diode && $master ne "sg13g2_tiehi"} {
+            set index 0
             foreach iterm [$inst getITerms] {
                 set mterm [$iterm getMTerm]
                 if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] in {SIGNAL CLOCK}} {
-                    lappend inputs $iterm
+                    lappend inputs [list $iterm [expr {min($index, $low_ties - 1)}]]
+                    incr index
                 }
             }
         }
@@ -293,13 +299,27 @@ foreach entry $clusters {
 
     # Tie every input low
     # Sign-off's fanout check passes a tie net of 28 loads, so one low tie
-    # serves the cluster. The high tie is left open for the fix.
-    set net [odb::dbNet_create $block [format "spare_c%02d_lo" $cluster]]
-    [[$block findInst $low_tie] findITerm L_LO] connect $net
-    foreach iterm $inputs {
-        $iterm connect $net
+    # serves the cluster. The high tie is left open for the fix. With
+    # SPARE_LOW_TIES, the n-th input of each cell goes to the n-th low tie,
+    # so that no tie net reaches two pins of one cell. The router can join
+    # two subnets through two such pins, which the extraction leaves apart.
+    set low_tie [lsort $low_tie]
+    for {set index 0} {$index < $low_ties} {incr index} {
+        set name [format "spare_c%02d_lo" $cluster]
+        if {$index > 0} {
+            set name [format "spare_c%02d_%d_lo" $cluster $index]
+        }
+        set net [odb::dbNet_create $block $name]
+        [[$block findInst [lindex $low_tie $index]] findITerm L_LO] connect $net
+        set loads 0
+        foreach entry $inputs {
+            if {[lindex $entry 1] == $index} {
+                [lindex $entry 0] connect $net
+                incr loads
+            }
+        }
+        set tie_most [expr {max($tie_most, $loads)}]
     }
-    set tie_most [expr {max($tie_most, [llength $inputs])}]
 }
 global_connect
 

@@ -9,12 +9,14 @@ export PIN_FILE = flow/pins_b1.tcl
 
 # Spare cells
 # B's clusters with one sg13g2_buf_4 more, since a spare sg13g2_buf_1 can't
-# drive a new net of 200 um within the transition limit.
+# drive a new net of 200 um within the transition limit. Each cluster has a
+# low tie for every input of its widest cell, the flip-flop's five.
 export SPARE_CELLS = sg13g2_sdfrbpq_1 sg13g2_mux2_1 sg13g2_dlygate4sd3_1 sg13g2_xor2_1 sg13g2_a21o_1 sg13g2_a21o_1 sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_buf_1 sg13g2_buf_4 sg13g2_inv_1 sg13g2_inv_1 sg13g2_antennanp
 export SPARE_PITCH_X = 180
 export SPARE_PITCH_Y = 125
 export SPARE_FIRST_LINE = 117
 export SPARE_REACH = 25
+export SPARE_LOW_TIES = 5
 export ANTENNA_DIODE = sg13g2_antennanp
 
 # Clock tree
@@ -33,6 +35,7 @@ export CLOCK_LEAF_SLEW = 0.11
 # Repair against the 0.8 ns limit
 export SLEW_LIMIT = 0.8
 export FANOUT_MEND =
+
 # Sign-off reads the extracted capacitance 12% heavier than the flow, so a
 # macro output over 54 fF here can break the macro's 64 fF there.
 export MACRO_OUTPUT_CAP = 54
