@@ -19,8 +19,10 @@ views-c-check:
 	$(MAKE) views-one-check VIEWS_DB=$(C_OUT)/final.odb VIEWS_OUT=build/views/c VIEWS_SDC_EXTRA=eco/%_b.sdc
 
 # Every project check of C
-# C has its own chain list and spare mix. Its pins and insertion delays are
-# compared with B1's views.
+# C has its own chain list and spare mix. Its pins are compared with B1's
+# views. Its insertion delays are compared with B1's too, and where they
+# miss by more than 0.1 ns they must equal the figures that the chip
+# re-times with (Lacewing-MCTX integration, Release 1.2).
 C_DB ?= $(C_OUT)/final.odb
 C_CHECK_OUT ?= build/scripts_c
 C_CHECKS := scan-shift fourstate sram-inputs util hold-share clock-report clock-slew spare-distance antenna-strict \
@@ -36,7 +38,7 @@ checks-c: b1-src
 	    B_DEF=$(dir $(C_DB))final.def SPARE_SETTINGS=flow/settings_c.mk \
 	    GDS=$(dir $(C_DB))final.gds CLOCK_SLEW_SDC_EXTRA=eco/%_b.sdc \
 	    PIN_LEF=build/views/c/lacewing_mctx.lef PIN_REF_LEF=build/views/b1/lacewing_mctx.lef \
-	    INSERTION_VIEWS=build/views/c INSERTION_REF=build/views/b1 \
+	    INSERTION_VIEWS=build/views/c INSERTION_REF=build/views/b1 INSERTION_RETIME=flow/insertion_c.tsv \
 	    || { status=1; failed="$$failed $$check"; }; \
 	done; \
 	if [ $$status -eq 0 ]; then echo "checks-c: PASS, $(C_CHECKS)"; else echo "checks-c: FAIL in$$failed"; fi; \

@@ -26,7 +26,15 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin $setting(HOLD_MARGIN)
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
-global_route -end_incremental -congestion_report_file $flow_out/reports/5_grt_repair_congestion.rpt
+if {[catch {global_route -end_incremental -congestion_report_file $flow_out/reports/5_grt_repair_congestion.rpt} \
+        message]} {
+    # Route every net again where the incremental route leaves overflow
+    # The incremental router resolves less congestion than a full route,
+    # which still stops the stage on any overflow.
+    puts "grt: incremental route failed ($message), routing every net again"
+    global_route -congestion_iterations 50 -verbose \
+        -congestion_report_file $flow_out/reports/5_grt_repair_congestion.rpt
+}
 estimate_parasitics -global_routing
 report_stage 5_grt_repair
 

@@ -157,6 +157,10 @@ def main():
     parser.add_argument("--tolerance", type=float, default=0.1, help="largest difference in ns")
     parser.add_argument("--transition", type=float, default=0.10,
                         help="input transition in ns at which a table is read")
+    parser.add_argument("--retime", help="figures of the views under test that the chip re-times with, "
+                        "which must hold where the reference is missed")
+    parser.add_argument("--retime-tolerance", type=float, default=0.01, help="largest difference in ns")
+    parser.add_argument("--write-retime", help="write the figures of the views under test to this file")
     args = parser.parse_args()
 
     names = {"views": os.path.basename(os.path.normpath(args.views)),
@@ -196,6 +200,56 @@ def main():
                 print(f"{clock:<9} {pin_name:<5} {corner:<6} {bound:<9} {value:>10.3f} {reference:>12.3f} "
                       f"{difference:>+11.3f}  {'pass' if passed else 'FAIL'}")
     print()
+
+    # Write the figures of the views under test
+    if args.write_retime:
+        with open(args.write_retime, "w") as out:
+            out.write(f"# Clock insertion delays of {names['views']}, written by scripts/compare_insertion.py "
+                      f"--write-retime from {args.views}\n")
+            out.write("# Generated, do not edit. The chip re-times with these figures.\n")
+            for clock, pin_name in CLOCKS:
+                for corner, _ in CORNERS:
+                    for bound, _ in BOUNDS:
+                        out.write(f"{clock}\t{corner}\t{bound}\t{delays['views', corner][clock, bound][0]:.3f}\n")
+        print(f"compare_insertion: wrote {args.write_retime}")
+
+    # Hold the stated figures where the reference is missed
+    if failures and args.retime:
+        stated = {}
+        try:
+            with open(args.retime) as source:
+                for number, line in enumerate(source, 1):
+                    if not line.strip() or line.startswith("#"):
+                        continue
+                    fields = line.split()
+                    if len(fields) != 4:
+                        raise ValueError(f"line {number}: {len(fields)} fields")
+                    stated[fields[0], fields[1], fields[2]] = float(fields[3])
+        except OSError as error:
+            print(f"compare_insertion: FAIL, cannot read {args.retime}: {error.strerror}")
+            return 1
+        except ValueError as error:
+            print(f"compare_insertion: FAIL, {args.retime}: {error}")
+            return 1
+        missed = 0
+        for clock, pin_name in CLOCKS:
+            for corner, _ in CORNERS:
+                for bound, _ in BOUNDS:
+                    value = delays["views", corner][clock, bound][0]
+                    if (clock, corner, bound) not in stated:
+                        print(f"compare_insertion: {args.retime} states no {clock} {corner} {bound}")
+                        missed += 1
+                    elif abs(value - stated[clock, corner, bound]) > args.retime_tolerance + 1e-9:
+                        print(f"compare_insertion: {clock} {corner} {bound} is {value:.3f} ns, "
+                              f"{args.retime} states {stated[clock, corner, bound]:.3f} ns")
+                        missed += 1
+        if missed:
+            print(f"compare_insertion: FAIL, {failures} insertion delays miss {args.reference} by more than "
+                  f"{args.tolerance:g} ns and {missed} differ from {args.retime}")
+            return 1
+        print(f"compare_insertion: PASS with re-timing, {failures} insertion delays miss {args.reference} by more "
+              f"than {args.tolerance:g} ns, and every one is within {args.retime_tolerance:g} ns of {args.retime}")
+        return 0
 
     # Report the verdict
     if failures:

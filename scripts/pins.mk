@@ -6,7 +6,8 @@ PINS_THREADS ?= 2
 PINS_OPENROAD := timeout 1800 env PROJECT_ROOT=$(CURDIR) openroad -no_init -threads $(PINS_THREADS) -exit
 PINS_EXPECT_FAIL := scripts/expect_fail.sh
 
-.PHONY: pin-file pin-file-check pin-compare pin-compare-selftest insertion-compare insertion-compare-selftest
+.PHONY: pin-file pin-file-check pin-compare pin-compare-selftest insertion-compare insertion-compare-selftest \
+	insertion-retime
 
 # Pin file from B1's final database
 # Run it by hand when B1 changes, and commit the file.
@@ -76,8 +77,18 @@ pin-compare-selftest:
 INSERTION_VIEWS ?= build/views/c
 INSERTION_REF ?= build/views/b1
 TOLERANCE ?= 0.1
+INSERTION_RETIME ?=
 insertion-compare:
-	$(PYTHON) scripts/compare_insertion.py $(INSERTION_VIEWS) $(INSERTION_REF) --tolerance $(TOLERANCE)
+	$(PYTHON) scripts/compare_insertion.py $(INSERTION_VIEWS) $(INSERTION_REF) --tolerance $(TOLERANCE) \
+	  $(if $(INSERTION_RETIME),--retime $(INSERTION_RETIME))
+
+# Figures of C's views that the chip re-times with
+# Run it by hand once C's views change, and commit the file.
+INSERTION_RETIME_FILE ?= flow/insertion_c.tsv
+insertion-retime:
+	$(PYTHON) scripts/compare_insertion.py $(INSERTION_VIEWS) $(INSERTION_REF) --tolerance $(TOLERANCE) \
+	  --write-retime $(INSERTION_RETIME_FILE) || true
+	test -s $(INSERTION_RETIME_FILE)
 
 # Insertion comparison on planted faults and on B1 against A
 INSERTION_CASES := tests/cases/insertion_bad
@@ -95,6 +106,10 @@ insertion-compare-selftest:
 	@echo "selftest: compare_insertion on a missing folder"
 	$(PINS_EXPECT_FAIL) "FAIL, cannot read" $(PINS_OUT)/insertion_missing.log \
 	  $(PYTHON) scripts/compare_insertion.py $(PINS_OUT)/missing $(INSERTION_CASES)/reference --tolerance $(TOLERANCE)
+	@echo "selftest: compare_insertion on late views with a stated figure 0.05 ns off"
+	$(PINS_EXPECT_FAIL) "1 differ from" $(PINS_OUT)/insertion_retime.log \
+	  $(PYTHON) scripts/compare_insertion.py $(INSERTION_CASES)/late $(INSERTION_CASES)/reference \
+	  --tolerance $(TOLERANCE) --retime $(INSERTION_CASES)/retime_wrong.tsv
 	@echo "selftest: compare_insertion on B1 against A"
 	$(PYTHON) scripts/compare_insertion.py build/views/b1 build/views/a --tolerance $(TOLERANCE)
-	@echo "selftest: PASS, compare_insertion rejected its four bad inputs and passed B1 against A"
+	@echo "selftest: PASS, compare_insertion rejected its five bad inputs and passed B1 against A"

@@ -1,0 +1,76 @@
+Back end 13: stepping C, a clock tree built for power
+=====================================================
+
+Stepping C is an all-layer build of B1's RTL with B's targets from the
+first stage, B1's pins, B's spare grid and a clock tree planned for power
+(Lacewing-MCTX floorplan, Clock tree of stepping C). Runs T1 to T8 were
+trials of the tree on A's placed database. Runs G1 and G2 are ``make
+gds-c`` at 8 threads from B1's synthesis, each signed off in full.
+
+Where the power goes
+--------------------
+
+``make power-split`` groups sign-off's power of each instance by its place
+in the clock network, traced from ``clk`` and ``pclk`` in the final
+netlist. On B1 (sign-off run of release 1.1) it gives:
+
+=================================  =========  ==========
+group                              instances  power
+=================================  =========  ==========
+clock leaf drivers                 757        9.767 mW
+clock trunk and level buffers      499        7.738 mW
+SRAM clock branches and loads      179        0.996 mW
+clock gates                        71         0.166 mW
+flip-flops                         3,843      14.334 mW
+SRAMs                              9          17.279 mW
+other logic, ties and fill         95,051     6.329 mW
+total                              100,409    56.608 mW
+=================================  =========  ==========
+
+Every buffer of the tree is sg13g2_buf_16. The split by structure differs
+from one by name, since 431 ``clkbuf_*`` cells drive flip-flops directly
+(the last level behind each clock gate) and the 156 ``clkload*`` cells are
+dummy loads of the tree builder. Counted by name as in the plan, B1 gives
+344 leaf buffers with 9.016 mW, 880 trunk buffers with 7.677 mW and 194
+delay, load and SRAM clock cells with 1.621 mW, and A gives 344, 880 and
+194 with 9.004, 7.673 and 1.621 mW, which is the plan's table of A.
+
+Tree trials
+-----------
+
+Each trial built the trees on A's placed database (run 8) with the macro
+clocks taken off, and was measured in one session a corner on placement
+parasitics. The clock power is the flow's own estimate at the typical
+corner (``make power-estimate``), with the workload's activity of B1's
+sign-off run applied to the ports and the register outputs. That estimate
+puts the whole of B1 at 79.6 mW against sign-off's 56.6 mW, because the
+timer's propagation through the logic overrates its activity. Its clock
+group, which the data don't change, reads 18.70 mW on B1's final database
+against sign-off's 18.67 mW, so only the clock group is compared here.
+
+===  ======================================================  ===========  ===================  ================
+run  tree                                                    clock power  core latency, slow   leaf slew, typ
+===  ======================================================  ===========  ===================  ================
+T1   A's settings: buf_16 root, sizes 2 to 16, 100 um        18.3 mW      0.451 to 2.634 ns    0.087 ns
+T2   buf_8 root, sizes 2 to 8, buf_2 leaves, 200 um          7.95 mW      0.475 to 2.485 ns    0.142 ns
+T3   as T2 with buf_4 levels, 300 um                         7.18 mW      0.475 to 2.629 ns    0.142 ns
+T4   T2, every driver from buf_1 up, leaves to 0.11 ns       6.09 mW      0.683 to 4.386 ns    0.112 ns
+     typical and levels to 0.45 ns slow
+T5   T4 with levels to 0.25 ns                               6.19 mW      0.551 to 3.624 ns    0.112 ns
+T6   T4 with levels to 0.18 ns                               6.35 mW      0.551 to 3.325 ns    0.112 ns
+T7   T2 with only the leaves sized                           7.65 mW      0.433 to 2.581 ns    0.110 ns
+T8   T7 without the tree builder's dummy loads               6.97 mW      0.435 to 2.541 ns    0.110 ns
+===  ======================================================  ===========  ===================  ================
+
+T2 alone takes 10 mW off the tree, and its leaves of sg13g2_buf_2 already
+sit near sign-off's 150 ps at the typical corner. Sizing the levels above
+the leaves down as well (T4 to T6) saved another 1 to 2 mW but undid the
+tree builder's balance. The latest register then came 0.7 to 1.8 ns later,
+behind a chain of sg13g2_buf_1 in front of a clock gate, which would move
+the insertion delay far from B1's and widen the skew. T8 keeps the
+builder's levels, sizes only the leaf drivers and drops the dummy loads,
+and was taken for C.
+
+A buffer in front of the root was tried for the insertion delay on G1's
+tree: sg13g2_buf_4 added 0.29 ns at the slow corner and 0.105 ns at the
+fast one, sg13g2_buf_2 0.36 and 0.12 ns.

@@ -110,9 +110,12 @@ The test command is
 
 It lints the RTL, runs the reference model's proofs, runs the sign-off
 function checks on the RTL (`lock`, `design`, `bench`) and on the patched
-copy of B1 (`design`, `bench`), runs the flow through global placement,
-holds the placed design to the floorplan and scan targets, and runs
-`signoff run --early` on the placed database.
+copy of B1 (`design`, `bench`), runs the flow of A through global
+placement, holds the placed design to the floorplan and scan targets, and
+runs `signoff run --early` on the placed database. It then synthesizes B1's
+RTL, runs the flow of C through global placement with `signoff run
+--early` on it, and runs the self-tests of the project's checks and of the
+power split.
 
 Other targets: `make model` (model proofs), `make cases` (regenerate the
 testbench cases from the model), `make unit` (unit testbenches), `make place`
@@ -126,16 +129,31 @@ database and GDS), `make bench-b1` and `make unit-b1` (B1's bench and
 register unit test). Every stage is rebuilt when the content of its inputs
 changes. `build/` holds every result and can be a link to a folder
 elsewhere. The final databases are `build/flow/a/final.odb`,
-`build/flow/b/final.odb` and `build/flow/b1/final.odb`.
+`build/flow/b/final.odb`, `build/flow/b1/final.odb` and
+`build/flow/c/final.odb`.
 
-`make signoff` builds all three steppings to GDS and runs `signoff run` in
+`make gds-c` builds stepping C: B1's synthesis (`make synth-b1`) through
+floorplan, placement with spare clusters, the clock tree sized for power,
+routing, the routed repair, the final database and the GDS, in
+`build/flow/c/`, with the stage targets `place-c`, `cts-c`, `grt-c`,
+`route-c`, `eco-c` and `final-c`. `make views-c` and `make checks-c` build
+its views and run its project checks. `make power-split` groups sign-off's
+power of one stepping by its place in the clock network, and `make
+power-estimate` gives the flow's own estimate of a database on the
+workload's activity. `make pin-file` writes `flow/pins_b1.tcl`, the pins
+that C takes from B1's final database, and `make insertion-retime` writes
+`flow/insertion_c.tsv`, the insertion delays of C's views that the chip
+re-times with. Run both by hand when B1 or C change, and commit the files.
+
+`make signoff` builds all four steppings to GDS and runs `signoff run` in
 full with `--record` on each. After each run it runs the project's own
 checks on that stepping's final database: scan shift, four-state
 simulation, utilization, hold-buffer share, SRAM input drivers, the clock
 report, the clock-tree slew, the stricter antenna deck, for B the ECO
-changes against A and the spare reach, and for B1 the changes against B. It
-then checks the hand-off views of all three and ends with the verdict of
-each stepping. `make views` writes the views for chip integration (GDS,
+changes against A and the spare reach, for B1 the changes against B, and
+for C the spare reach, its pins and insertion delays against B1's views and
+the self-tests of those comparisons and of the power split. It checks the
+hand-off views of all four and ends with the verdict of each stepping. `make views` writes the views for chip integration (GDS,
 LEF, Liberty per corner, netlists with and without supplies, SPEF per corner
-and SDC per mode) into `build/views/a/`, `build/views/b/` and
-`build/views/b1/` (Lacewing-MCTX integration, Views).
+and SDC per mode) into `build/views/a/`, `build/views/b/`,
+`build/views/b1/` and `build/views/c/` (Lacewing-MCTX integration, Views).
