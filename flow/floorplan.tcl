@@ -179,10 +179,13 @@ cut_rows -halo_width_x $setting(MACRO_HALO) -halo_width_y $setting(MACRO_HALO)
 source $project/flow/pins.tcl
 
 proc add_blockage {x0 y0 x1 y1 {max_density ""}} {
+    global setting
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set blockage [odb::dbBlockage_create [ord::get_db_block] \
         [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
-    if {$max_density eq ""} {
+    if {$max_density eq "" && [info exists setting(CHANNEL_BLOCKAGE)] && $setting(CHANNEL_BLOCKAGE) eq "hard"} {
+        return
+    } elseif {$max_density eq ""} {
         $blockage setSoft
     } else {
         $blockage setMaxDensity $max_density
@@ -190,6 +193,8 @@ proc add_blockage {x0 y0 x1 y1 {max_density ""}} {
 }
 
 # Keep loose logic out of the channels between macros of a row
+# With CHANNEL_BLOCKAGE = hard, the legalizer keeps the tree and repair
+# buffers out of them too.
 foreach {west east} {u_ifft_buf0 u_pfb_coef u_pfb_coef u_pfb_bank0 u_pfb_bank0 u_pfb_bank1} {
     lassign [macro_box $west] -> west_y0 west_x1 ->
     lassign [macro_box $east] east_x0 east_y0 -> ->

@@ -7,6 +7,11 @@
 export SDC_EXTRA = eco/func_b.sdc
 export PIN_FILE = flow/pins_b1.tcl
 
+# Floorplan
+# The channels between macros of a row are hard blockages, so that no tree
+# or repair buffer stands in them, out of reach of the spare clusters.
+export CHANNEL_BLOCKAGE = hard
+
 # Spare cells
 # B's clusters with one sg13g2_buf_4 more, since a spare sg13g2_buf_1 can't
 # drive a new net of 200 um within the transition limit. Each cluster has a
