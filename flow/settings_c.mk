@@ -37,6 +37,16 @@ export CTS_DUMMY_LOADS = 0
 export CLOCK_SIZES = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export CLOCK_LEAF_SLEW = 0.11
 
+# Early macro clocks
+# C's leaf drivers spread the arrivals at the interface registers of a macro
+# wider than B1's tree (0.31 ns at u_ifft_buf1 in run G2, 0.20 ns in B1), so
+# the lead to the mean is raised by 0.2 ns to keep the earliest register in
+# its window. The lowest window top of the delay-line banks, 1.56 ns at the
+# slow corner, leaves room for it.
+export SRAM_CLOCK_LEAD = 1.1
+export SRAM_CLOCK_LEAD_MIN = 1.0
+export SRAM_CLOCK_LEAD_MAX = 1.2
+
 # Repair against the 0.8 ns limit
 export SLEW_LIMIT = 0.8
 export FANOUT_MEND =
