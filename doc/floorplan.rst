@@ -663,6 +663,113 @@ rules after routing joins the spare diode nearest the gate that breaks them.
 Run E3 needed neither. Its spares, rerouted nets and wire are in the run
 record (Back end 11).
 
+Stepping C
+----------
+
+Stepping C is built from synthesis with B1's RTL and the floorplan of A:
+the same die, core, macro rows and orientations, power grid and TopMetal1
+feed points. Its own settings (``flow/settings_c.mk``) are read after the
+shared ones and set B's constraints from the first stage, the pins, the
+spare clusters and the clock tree below.
+
+Pins
+~~~~
+
+The flow's own pin placement follows the placed logic, so it would move
+C's pins away from B1's. C places its pins from ``flow/pins_b1.tcl`` instead,
+which ``scripts/write_pin_file.tcl`` (``make pin-file``) writes from B1's
+final database. The file places each of the 177 signal pins on its layer
+with B1's exact box, at the floorplan and again after global placement.
+``make pin-file-check`` sources it twice into A's floorplan and compares
+every pin with B1's, and ``make pin-compare`` compares C's abstract with
+B1's.
+
+Spare cells
+~~~~~~~~~~~
+
+C carries B's clusters on B's grid, placed right after the detailed
+placement of the logic (``eco/spares.tcl`` from the place stage), with one
+sg13g2_buf_4 more in each. A spare sg13g2_buf_1 can't drive a new net of
+200 um within the 0.8 ns limit. Each cluster has five low ties, one for each
+input of its widest cell, the flip-flop, and the n-th input of every spare
+goes to the n-th tie. A single tie for the cluster put two inputs of one
+cell on one net, and in run G1 the router joined two parts of such a net
+through the two input pins of a NAND2, which its own check counts as a
+connection and the extraction does not. The channels between macros of a
+row are hard blockages in C, so that no tree or repair buffer is legalized
+into them, out of reach of the clusters (run G2 put a tree buffer there,
+227 um from the nearest spare sg13g2_buf_1).
+
+Clock tree
+~~~~~~~~~~
+
+The tree of A gives every clock net its sg13g2_buf_16 and a repeater every
+100 um, and it draws a third of the block's power. The Liberty fanout limit
+of 8 still holds every clock net, so C needs as many leaf nets as A. Its
+saving comes from the size of each driver and from the levels above the
+leaves.
+
+The tree builder balances the tree with sg13g2_buf_2 to sg13g2_buf_8
+(``CTS_BUFFERS``), a sg13g2_buf_8 at each root, a repeater every 200 um
+(``CTS_BUF_DISTANCE``) and sg13g2_buf_2 at the leaves, without dummy loads.
+The stage then sizes every leaf driver (``flow/clock_power.tcl``). Each one
+starts as sg13g2_buf_1 and grows one size at a time while the slowest
+rising edge at its clock pins exceeds ``CLOCK_LEAF_SLEW`` at the typical
+corner, which the C stages load as a third corner. Sign-off judges the
+clock-pin slew at that corner against 150 ps. The target of 0.11 ns on
+placement parasitics leaves room for the routed wire, which added up to
+13 ps in run G2. The levels above the leaves keep the sizes that the tree
+was balanced with. Sizing them down as well saved 1 to 2 mW more in the
+tree trials but made the latest register up to 1.8 ns later (Back end 13,
+Tree trials).
+
+A repeater every 200 um holds the 0.8 ns limit with margin. The worst slew
+of any tree pin in run G2 was 0.416 ns at the slow corner, at the driver
+of a macro clock, and that of the register tree lay below it.
+
+Macro clocks and the east banks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The macro clocks hang on early branches of the register tree as in A
+(Macro clocks). The arrivals at the interface registers of a macro spread
+wider behind C's small leaf drivers, 0.31 ns at u_ifft_buf1 in run G2
+against 0.20 ns in B1, so the lead to their mean is raised to 1.1 ns
+(``SRAM_CLOCK_LEAD``, window 1.0 to 1.2 ns for the tap and the trim).
+
+The east delay-line banks (u_pfb_bank1, u_pfb_bank3) hang from the root of
+the register tree, ``clk_regs``, so no tap can lead them more. Their lead is
+the east registers' latency less the delay from the root to A_CLK, and a
+trim only lowers it. The east registers' latency must therefore stay at or
+above the low end of the bank's window plus that delay:
+
+REPLACE_EAST_TABLE
+
+The tree keeps that latency in the levels and leaves of the east end, which
+the sizing does not touch.
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+C's small leaf drivers are slower at the slow corner relative to the fast
+one than B1's sg13g2_buf_16, so the ratio of its latencies differs.
+
+REPLACE_INSERTION_TABLE
+
+A delay in front of the root can't bring both corners within 0.1 ns of B1's.
+It adds at the slow corner about three times what it adds at the fast one
+(sg13g2_buf_4 0.29 and 0.105 ns, Back end 13), so the fast latest would
+reach B1's only with the slow latest 0.2 ns past it. Matching B1 would take
+the leaf drivers back toward sg13g2_buf_16, which is the power that C saves.
+C therefore keeps its own insertion delays, and the chip re-times with C's
+views (Lacewing-MCTX integration, Release 1.2). ``flow/insertion_c.tsv``
+holds the figures, written from C's views by ``make insertion-retime``, and
+``make insertion-compare`` holds the views to them wherever they miss B1's.
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+REPLACE_BEFORE_AFTER
+
 Checks
 ------
 

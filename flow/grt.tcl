@@ -21,7 +21,11 @@ report_stage 5_grt
 # repaired, with the hold margin kept.
 global_route -start_incremental
 repair_design -slew_margin $setting(SLEW_MARGIN) -cap_margin $setting(CAP_MARGIN)
-repair_timing -setup -skip_last_gasp -repair_tns 100
+set setup_options {}
+if {[info exists setting(GRT_SETUP_OPTIONS)]} {
+    set setup_options $setting(GRT_SETUP_OPTIONS)
+}
+repair_timing -setup -skip_last_gasp -repair_tns 100 {*}$setup_options
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin $setting(HOLD_MARGIN)
 set_case_analysis 0 [get_ports {scan_en test_mode}]

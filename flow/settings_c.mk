@@ -48,6 +48,10 @@ export SRAM_CLOCK_LEAD_MIN = 1.0
 export SRAM_CLOCK_LEAD_MAX = 1.2
 
 # Repair against the 0.8 ns limit
+# Buffer removal is left out of the setup repair on global routes. In run
+# G3 its first move drove the incremental router's usage of one edge below
+# zero (GRT-0228).
+export GRT_SETUP_OPTIONS = -skip_buffer_removal
 export SLEW_LIMIT = 0.8
 export FANOUT_MEND =
 

@@ -74,3 +74,53 @@ and was taken for C.
 A buffer in front of the root was tried for the insertion delay on G1's
 tree: sg13g2_buf_4 added 0.29 ns at the slow corner and 0.105 ns at the
 fast one, sg13g2_buf_2 0.36 and 0.12 ns.
+
+Run G1
+------
+
+G1 built C with the tree of T8 and B's spare clusters with one low tie
+each. Sign-off of G1 ran without ``--record``. It put the workload power at
+45.56 mW with 7.51 mW in the tree, and passed slack (setup +0.130 ns, hold
++0.027 ns at the fast corner), clocks (clock-pin slew 122.6 ps at the
+typical corner), drc, lvs and ir, and failed two checks::
+
+    fail slow_1p08V_125C: 1 of 40007 loaded nets have no or partial parasitics (unrouted or open?): spare_c01_lo
+    fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_modulator.u_context.u_macro/A_DOUT[7] 67.55 fF (at most 64)
+
+The tie net of cluster c01 reached both inputs of two NAND2 and an XOR2.
+The router joined five of its 30 pins to the rest only through pins A and
+B of spare_c01_nand2_1_1, which its own check counts as a connection, and
+the extraction left them apart. ``scripts/spef_opens.py`` now finds such
+nets in the extraction. The routed repair routes them again, and the final
+stage stops on one. Routed again, the net came out the same, so each
+cluster now has a low tie for every input of its widest cell, and no tie
+net reaches two pins of one cell. The flow reads the macro output at
+60.6 fF, and sign-off's extraction is 12% heavier, so in C the routed
+repair also buffers every macro output over 54 fF (``MACRO_OUTPUT_CAP``).
+
+The flow's reports of G1 showed 108 hold violations with a TNS of
+-4.79 ns, all at the typical corner, because the extraction was read back
+for the slow and fast corners only. Every stage now reads it for every
+corner loaded.
+
+Run G2
+------
+
+G2 had those fixes. Its incremental global route after the repair ended
+with overflow (GRT-0116), which the first route of the same stage had not,
+so the stage now routes every net again when the incremental route fails.
+Sign-off of G2 with ``--record`` gave SIGNOFF PASS at 45.69 mW
+(REPLACE_G2). ``make checks-c`` failed two checks::
+
+    clock_report: u_ifft.u_ifft_buf1.u_macro FAIL, 2 registers below the window and 0 above it
+    clock_report: u_ifft.u_ifft_buf1.u_macro FAIL, 16 registers below the window and 0 above it
+    spare_distance: FAIL, sg13g2_tiehi 235.2 um from clkbuf_3_6_1_clk_regs, over the limit of 225.0 um
+
+The leads of u_ifft_buf1's interface registers spread from 0.645 to
+0.957 ns at the slow corner, against a window from 0.793 ns, and from 0.300
+to 0.426 ns at the fast corner, against 0.368 ns. The tap aims at the mean
+lead, and behind C's small leaf drivers the arrivals spread wider than in
+B1 (0.20 ns there), so the lead to the mean was raised by 0.2 ns. The tree
+builder had put clkbuf_3_6_1_clk_regs in the channel between u_pfb_coef and
+u_pfb_bank0, where no cluster may stand, and the channels are now hard
+blockages in C.
