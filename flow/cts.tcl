@@ -293,6 +293,58 @@ detailed_placement
 # between neighbours in a chain are mended too.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setting(CTS_SETUP_MARGIN) -skip_last_gasp -repair_tns 100
+
+# Take out long chains of setup rebuffers
+# repair_timing can string dozens of sg13g2_buf_1 in a row on one net, which
+# then cost more than they gain (31 of them, 3.6 ns, in front of A_DIN of
+# u_pfb_bank2 in run G3). Chains of REBUFFER_CHAIN_LIMIT or more go, and the
+# hold repair below puts back what hold needs.
+proc rebuffer_next {inst} {
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL"} {
+        return ""
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads [$iterm getInst]
+        }
+    }
+    if {[llength $loads] == 1 && [string match rebuffer* [[lindex $loads 0] getName]]} {
+        return [lindex $loads 0]
+    }
+    return ""
+}
+if {[info exists setting(REBUFFER_CHAIN_LIMIT)]} {
+    set followers {}
+    foreach inst [$block getInsts] {
+        if {[string match rebuffer* [$inst getName]]} {
+            set next [rebuffer_next $inst]
+            if {$next ne ""} {
+                dict set followers [$next getName] 1
+            }
+        }
+    }
+    set chained {}
+    foreach inst [$block getInsts] {
+        if {![string match rebuffer* [$inst getName]] || [dict exists $followers [$inst getName]]} {
+            continue
+        }
+        set chain [list [$inst getName]]
+        set next [rebuffer_next $inst]
+        while {$next ne ""} {
+            lappend chain [$next getName]
+            set next [rebuffer_next $next]
+        }
+        if {[llength $chain] >= $setting(REBUFFER_CHAIN_LIMIT)} {
+            lappend chained {*}$chain
+        }
+    }
+    puts "cts: [llength $chained] rebuffers in chains of $setting(REBUFFER_CHAIN_LIMIT) or more taken out"
+    if {[llength $chained]} {
+        remove_buffers {*}$chained
+    }
+}
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin $setting(HOLD_MARGIN)
 set_case_analysis 0 [get_ports {scan_en test_mode}]

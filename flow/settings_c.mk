@@ -47,6 +47,9 @@ export SRAM_CLOCK_LEAD = 1.1
 export SRAM_CLOCK_LEAD_MIN = 1.0
 export SRAM_CLOCK_LEAD_MAX = 1.2
 
+# Repair after the tree
+export REBUFFER_CHAIN_LIMIT = 4
+
 # Repair against the 0.8 ns limit
 # Buffer removal is left out of the setup repair on global routes. In run
 # G3 its first move drove the incremental router's usage of one edge below
