@@ -48,3 +48,9 @@ checks-c: b1-src
 .PHONY: early-c
 early-c: place-c
 	signoff run $(CONFIG_C) --early $(C_OUT)/3_place.odb --out build/signoff/early_c
+
+# Pictures of C's routed layout and clock tree for the run record
+.PHONY: plot-c
+plot-c: $(C_OUT)/final.gds $(C_OUT)/final.def
+	$(PYTHON_EXE) flow/plot_route.py $(C_OUT)/final.gds runs/routed_c.png 1400
+	python3 scripts/plot_clock.py $(C_OUT)/final.def runs/clock_c.png --width 1400
