@@ -717,15 +717,16 @@ starts as sg13g2_buf_1 and grows one size at a time while the slowest
 rising edge at its clock pins exceeds ``CLOCK_LEAF_SLEW`` at the typical
 corner, which the C stages load as a third corner. Sign-off judges the
 clock-pin slew at that corner against 150 ps. The target of 0.11 ns on
-placement parasitics leaves room for the routed wire, which added up to
-13 ps in run G2. The levels above the leaves keep the sizes that the tree
+placement parasitics leaves room for the routed wire, which added
+17.5 ps in run G5
+(127.5 ps at sign-off). The levels above the leaves keep the sizes that the tree
 was balanced with. Sizing them down as well saved 1 to 2 mW more in the
-tree trials but made the latest register up to 1.8 ns later (Back end 13,
+tree trials but made the latest register up to 1.9 ns later (Back end 13,
 Tree trials).
 
 A repeater every 200 um holds the 0.8 ns limit with margin. The worst slew
-of any tree pin in run G2 was 0.416 ns at the slow corner, at the driver
-of a macro clock, and that of the register tree lay below it.
+of any tree pin in run G5 is 0.290 ns at the slow corner, at the input of
+the root buffer.
 
 Macro clocks and the east banks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -734,7 +735,8 @@ The macro clocks hang on early branches of the register tree as in A
 (Macro clocks). The arrivals at the interface registers of a macro spread
 wider behind C's small leaf drivers, 0.31 ns at u_ifft_buf1 in run G2
 against 0.20 ns in B1, so the lead to their mean is raised to 1.1 ns
-(``SRAM_CLOCK_LEAD``, window 1.0 to 1.2 ns for the tap and the trim).
+(``SRAM_CLOCK_LEAD``, window 1.0 to 1.2 ns for the tap and the trim). Every
+lead of run G5 lies inside its macro's window at both corners.
 
 The east delay-line banks (u_pfb_bank1, u_pfb_bank3) hang from the root of
 the register tree, ``clk_regs``, so no tap can lead them more. Their lead is
@@ -742,10 +744,23 @@ the east registers' latency less the delay from the root to A_CLK, and a
 trim only lowers it. The east registers' latency must therefore stay at or
 above the low end of the bank's window plus that delay:
 
-REPLACE_EAST_TABLE
+=============  ======  ==============  ===============  ================  ====================  ======
+macro          corner  A_CLK arrival   window low end   east latency at   earliest interface    margin
+                                                        least             register
+=============  ======  ==============  ===============  ================  ====================  ======
+u_pfb_bank1    slow    1.022 ns        0.600 ns         1.622 ns          2.013 ns              0.391 ns
+u_pfb_bank1    fast    0.490 ns        0.307 ns         0.797 ns          0.879 ns              0.082 ns
+u_pfb_bank3    slow    0.964 ns        0.534 ns         1.498 ns          2.038 ns              0.540 ns
+u_pfb_bank3    fast    0.454 ns        0.285 ns         0.739 ns          0.889 ns              0.150 ns
+=============  ======  ==============  ===============  ================  ====================  ======
 
-The tree keeps that latency in the levels and leaves of the east end, which
-the sizing does not touch.
+The figures are those of the clock report on the final database of run G5,
+with the trim cells of each branch included in the A_CLK arrival. The fast
+corner binds, and u_pfb_bank1 has 82 ps of room there.
+
+The levels above the leaves keep the sizes that the tree builder balanced,
+and in run G5 every east interface register stays above the bound by the
+margin shown.
 
 Insertion delay
 ~~~~~~~~~~~~~~~
@@ -753,7 +768,23 @@ Insertion delay
 C's small leaf drivers are slower at the slow corner relative to the fast
 one than B1's sg13g2_buf_16, so the ratio of its latencies differs.
 
-REPLACE_INSERTION_TABLE
+=========  ======  ===============  ========  ========  ==========
+clock      corner  bound            B1 (E3)   C (G5)    difference
+=========  ======  ===============  ========  ========  ==========
+core_clk   slow    earliest         0.878 ns  0.642 ns  -0.236 ns
+core_clk   slow    latest           2.095 ns  2.089 ns  -0.007 ns
+core_clk   fast    earliest         0.424 ns  0.312 ns  -0.112 ns
+core_clk   fast    latest           1.085 ns  0.942 ns  -0.144 ns
+apb_clk    slow    earliest         0.484 ns  0.442 ns  -0.043 ns
+apb_clk    slow    latest           0.502 ns  0.479 ns  -0.024 ns
+apb_clk    fast    earliest         0.228 ns  0.209 ns  -0.020 ns
+apb_clk    fast    latest           0.240 ns  0.226 ns  -0.014 ns
+=========  ======  ===============  ========  ========  ==========
+
+The figures are read from the timing views (``make insertion-compare``), at
+the 0.10 ns input transition at which they were written. The earliest
+core_clk sinks are the SRAM clock pins, which C leads by 0.2 ns more, and
+the latest register at the slow corner lands within 7 ps of B1's.
 
 A delay in front of the root can't bring both corners within 0.1 ns of B1's.
 It adds at the slow corner about three times what it adds at the fast one
@@ -768,7 +799,31 @@ holds the figures, written from C's views by ``make insertion-retime``, and
 Before and after
 ~~~~~~~~~~~~~~~~
 
-REPLACE_BEFORE_AFTER
+===================================  ==================================  ====================================
+figure                               B1 (E3)                             C (G5)
+===================================  ==================================  ====================================
+leaf drivers                         757 sg13g2_buf_16                   417 sg13g2_buf_2, 181 sg13g2_buf_4,
+                                                                         151 sg13g2_buf_1, 4 sg13g2_buf_8
+trunk and level buffers              497 sg13g2_buf_16, 2 sg13g2_buf_8   324 sg13g2_buf_8, 13 sg13g2_buf_2,
+                                                                         10 sg13g2_buf_1, 1 sg13g2_buf_4
+macro branches and dummy loads       179, 156 of them dummy loads        25, no dummy loads
+clock tree power (with 71 gates)     18.67 mW                            7.50 mW
+flip-flop power                      14.33 mW                            14.04 mW
+core_clk latency, slow               1.955 to 2.498 ns                   1.863 to 2.433 ns
+core_clk skew, slow                  0.543 ns                            0.570 ns
+core_clk latency, fast               0.896 to 1.224 ns                   0.805 to 1.054 ns
+core_clk skew, fast                  0.328 ns                            0.249 ns
+worst tree slew, slow and fast       0.395 and 0.184 ns                  0.290 and 0.149 ns
+clock-pin slew, typical (sign-off)   67.5 ps                             127.5 ps
+hold-buffer share                    0.41% (155 cells)                   0.44% (158 cells)
+total power, workload                56.61 mW                            45.53 mW
+===================================  ==================================  ====================================
+
+The power is sign-off's own on the workload run at the typical corner,
+split by ``make power-split``. The latencies, skews and slews come from
+``make clock-report`` and ``make clock-slew`` on the final databases, at
+the 60 ps of hold uncertainty of B, with the 5% clock derate. The tree's
+saving is 11.2 mW, and the flip-flops draw 0.3 mW less.
 
 Checks
 ------

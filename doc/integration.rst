@@ -3,7 +3,7 @@ Lacewing-MCTX integration
 
 ``lacewing_mctx`` is placed in the chip as a hard block. It carries its own
 clock trees and power grid and leaves TopMetal2 to the chip. It comes in
-three steppings, and every view that you need at the top is built for each
+four steppings, and every view that you need at the top is built for each
 with ``make views``.
 
 Steppings
@@ -29,21 +29,26 @@ one word (Lacewing-MCTX specification, Late and extra burst words in stepping
 B1). The ports, the pins, the outline and the clocks are those of B, and the
 register map gains only STATUS bit 4, which reads 0 in A and B.
 
-======================  ==============================  ==============================  ===============================
-item                    stepping A                      stepping B                      stepping B1
-======================  ==============================  ==============================  ===============================
-final database          ``build/flow/a/final.odb``      ``build/flow/b/final.odb``      ``build/flow/b1/final.odb``
-made by                 ``make gds`` (``flow/``)        ``make gds-b``                  ``make gds-b1``
-                                                        (``eco/eco_b.tcl`` on A's       (``eco/eco_b1.tcl`` on B's
-                                                        final database and SPEF)        final database)
-RTL                     ``rtl/``                        ``rtl/``                        ``rtl/`` with
-                                                                                        ``eco/b1/rtl.patch``
-views                   ``build/views/a/``              ``build/views/b/``              ``build/views/b1/``
-constraints             ``constraints/func.sdc`` and    the same, each followed by      as B
-                        ``constraints/shift.sdc``       ``eco/func_b.sdc`` or
-                                                        ``eco/shift_b.sdc``
-sign-off configuration  ``signoff/lacewing_mctx.toml``  ``signoff/lacewing_mctx_b.toml``  ``signoff/lacewing_mctx_b1.toml``
-======================  ==============================  ==============================  ===============================
+Stepping C is the next all-layer revision. It is B1's RTL built again from
+synthesis with B's targets from the first stage, and it keeps B1's die,
+pins, grid and function. Its clock tree is sized for power, and it draws
+45.53 mW on the workload against B1's 56.61 mW (Release 1.2).
+
+=======================  ===============================  =================================  ==================================  =================================
+item                     stepping A                       stepping B                         stepping B1                         stepping C
+=======================  ===============================  =================================  ==================================  =================================
+final database           ``build/flow/a/final.odb``       ``build/flow/b/final.odb``         ``build/flow/b1/final.odb``         ``build/flow/c/final.odb``
+made by                  ``make gds`` (``flow/``)         ``make gds-b``                     ``make gds-b1``                     ``make gds-c`` (``flow/``
+                                                          (``eco/eco_b.tcl`` on A's          (``eco/eco_b1.tcl`` on B's          with ``flow/settings_c.mk``)
+                                                          final database and SPEF)           final database)
+RTL                      ``rtl/``                         ``rtl/``                           ``rtl/`` with                       as B1
+                                                                                             ``eco/b1/rtl.patch``
+views                    ``build/views/a/``               ``build/views/b/``                 ``build/views/b1/``                 ``build/views/c/``
+constraints              ``constraints/func.sdc`` and     the same, each followed by         as B                                as B
+                         ``constraints/shift.sdc``        ``eco/func_b.sdc`` or
+                                                          ``eco/shift_b.sdc``
+sign-off configuration   ``signoff/lacewing_mctx.toml``   ``signoff/lacewing_mctx_b.toml``   ``signoff/lacewing_mctx_b1.toml``   ``signoff/lacewing_mctx_c.toml``
+=======================  ===============================  =================================  ==================================  =================================
 
 From B on, every view of ``build/views/b/`` replaces the view of the same
 name in ``build/views/a/``. The abstract, the pins, the outline and the
@@ -56,6 +61,11 @@ From B1 on, every view of ``build/views/b1/`` replaces that of B. B1 changes
 the netlists, the timing models, the SPEF and the GDS. Its abstract, pins,
 outline, supplies and constraints are those of B, so nothing at the top
 changes but the views themselves and the software that reads STATUS bit 4.
+
+In the next all-layer tapeout, every view of ``build/views/c/`` replaces
+that of B1. C's abstract, pins, outline, supplies and constraints are B1's,
+but its clock insertion delays are its own, so the chip re-times its clock
+to C with C's timing models (Release 1.2).
 
 The ECO script (``eco/eco_b.tcl`` with ``eco/eco_common.tcl`` and its
 settings in ``eco/settings.mk``) is part of the hand-off. Sign-off of B
@@ -120,11 +130,77 @@ change its netlists, timing models, SPEF and GDS, but not its abstract,
 pins or constraints. B1's registers differ from B's only in STATUS bit 4,
 and software that runs on A or B reads that bit as 0.
 
+Release 1.2
+-----------
+
+Release 1.2 adds stepping C, the next all-layer revision, which replaces B1
+in the next all-layer tapeout. C is B1's RTL built again from synthesis with
+B's targets from the first stage, B1's pins and a clock tree sized for
+power (Lacewing-MCTX floorplan, Stepping C). It is run G5 (Back end 13, in
+``runs/``). A, B and B1 are those of release 1.1. The flow scripts that C
+shares with A changed, and A, B and B1 rebuilt from them byte for byte
+(runs C6 and C7).
+
+===================================  ===================  ===================
+sign-off figure                      B1 (E3)              C (G5)
+===================================  ===================  ===================
+setup WNS, slow corner, both modes   +0.137 ns            +0.234 ns
+hold WNS, all corners, both modes    +0.036 ns at 60 ps   +0.019 ns at 60 ps
+transition, 0.8 ns limit             no pin over          no pin over
+clock-pin slew, typical corner       67.5 ps              127.5 ps
+static IR drop, VDD                  0.45%                0.31%
+DRC and LVS                          clean                clean
+cell area, without macros            616,992 um2          588,499 um2
+power, workload                      56.61 mW             45.53 mW
+===================================  ===================  ===================
+
+At the chip, C keeps what B1 gave: the die and its abstract, the 177
+signal pins with their layers and boxes (the LEF pins of C equal B1's,
+``make pin-compare``), the supply pins, grid and TopMetal1 feed points,
+the function with STATUS bit 4 of B1, the registers and the constraints.
+Its netlists, timing models, SPEF and GDS are its own.
+
+Its clock insertion delays are its own too. C's leaf drivers are small and
+slower at the slow corner relative to the fast one than B1's sg13g2_buf_16,
+and holding both corners within 0.1 ns of B1's would take back the power
+that C saves (Lacewing-MCTX floorplan, Insertion delay). The chip therefore
+re-times with C's views. Bring ``clk`` early by C's latest insertion delay
+below, and take the input hold values from C's timing models.
+
+=========  ======  ==================  ==================  ==================  ==================
+clock      pin     earliest, slow      latest, slow        earliest, fast      latest, fast
+=========  ======  ==================  ==================  ==================  ==================
+core_clk   clk     0.64 ns             2.09 ns             0.31 ns             0.94 ns
+apb_clk    pclk    0.44 ns             0.48 ns             0.21 ns             0.23 ns
+=========  ======  ==================  ==================  ==================  ==================
+
+C's timing models ask for input hold values of up to 1.30 ns at the slow
+corner and 0.60 ns at the fast corner on the core_clk inputs (B1: 1.31 and
+0.65 ns), and for none above zero on the apb_clk inputs, read from the
+views of run G5.
+They are met when the chip brings ``clk`` early by C's latest insertion
+delay.
+
+C draws 45.53 mW on the workload run, 11.07 mW (19.6%) less than B1,
+almost all of it in the clock tree. Sign-off's power of each instance splits as follows
+(``make power-split``):
+
+=================================  ==================  ==================
+group                              B1 (E3)             C (G5)
+=================================  ==================  ==================
+clock tree, with its 71 gates      18.67 mW            7.50 mW
+flip-flops                         14.33 mW            14.04 mW
+SRAMs                              17.28 mW            17.29 mW
+other logic                        6.33 mW             6.71 mW
+total                              56.61 mW            45.53 mW
+=================================  ==================  ==================
+
 Views
 -----
 
 ``make views`` writes the views of A into ``build/views/a/``, those of B
-into ``build/views/b/`` and those of B1 into ``build/views/b1/``. ``make views-one`` builds one set, for the database
+into ``build/views/b/``, those of B1 into ``build/views/b1/`` and those of C
+into ``build/views/c/``. ``make views-one`` builds one set, for the database
 and folder that you give in ``VIEWS_DB`` and ``VIEWS_OUT``, and the GDS is
 then taken from the database's folder. The views are built again only when
 the content of the database, the GDS, ``flow/views.tcl``, the constraints or

@@ -109,8 +109,10 @@ Run G2
 G2 had those fixes. Its incremental global route after the repair ended
 with overflow (GRT-0116), which the first route of the same stage had not,
 so the stage now routes every net again when the incremental route fails.
-Sign-off of G2 with ``--record`` gave SIGNOFF PASS at 45.69 mW
-(REPLACE_G2). ``make checks-c`` failed two checks::
+Sign-off of G2 with ``--record`` gave ``SIGNOFF PASS lacewing_mctx-c: 29
+passed``, with 45.55 mW on the workload (7.50 mW in the tree), setup
++0.192 ns, hold +0.039 ns and a clock-pin slew of 124.6 ps at the typical
+corner. ``make checks-c`` failed two checks::
 
     clock_report: u_ifft.u_ifft_buf1.u_macro FAIL, 2 registers below the window and 0 above it
     clock_report: u_ifft.u_ifft_buf1.u_macro FAIL, 16 registers below the window and 0 above it
@@ -124,3 +126,93 @@ B1 (0.20 ns there), so the lead to the mean was raised by 0.2 ns. The tree
 builder had put clkbuf_3_6_1_clk_regs in the channel between u_pfb_coef and
 u_pfb_bank0, where no cluster may stand, and the channels are now hard
 blockages in C.
+
+Runs G3 and G4
+--------------
+
+G3 had the raised lead and the hard channels. Its setup repair on global
+routes stopped at the first move::
+
+    [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (324, 26) usage=65533 limit=3400
+
+A usage of 65533 is an edge count driven below zero by the incremental
+router. The setup repair of the global route stage now leaves buffer
+removal out in C (``GRT_SETUP_OPTIONS``), and G4 passed the stage. G4 then
+read setup at -0.066 ns on the flow's own extraction, on the write data of
+u_pfb_bank2. The path ran through 31 sg13g2_buf_1 in a row, all named
+``rebuffer*`` and all within 15 um, which the setup repair of the tree
+stage had strung on one net (3.6 ns). The same chain stood in G1 and G2,
+where the lower lead hid it. The tree stage now takes out every chain of
+four or more such rebuffers after its setup repair (``REBUFFER_CHAIN_LIMIT``),
+and the hold repair that follows puts back what hold needs. G4 was not
+signed off.
+
+Run G5
+------
+
+G5 took 171 rebuffers out of chains. The flow's own figures:
+
+===================================  ==========  ==========  ==========
+stage                                G2          G4          G5
+===================================  ==========  ==========  ==========
+tree, setup WNS slow                 -0.263 ns   -0.334 ns   +0.112 ns
+global route after repair, WNS slow  -0.171 ns   -0.683 ns   -0.137 ns
+final, setup WNS slow                +0.354 ns   -0.066 ns   +0.386 ns
+final, hold WNS fast                 +0.039 ns   +0.038 ns   +0.025 ns
+===================================  ==========  ==========  ==========
+
+Sign-off of G5 with ``--record`` ended with ``SIGNOFF PASS lacewing_mctx-c:
+29 passed``::
+
+    power_mw 45.535, clock_power_mw 7.501, sequential_power_mw 14.041, macro_power_mw 17.285
+    setup_slack_ns 0.234 (slow, func), hold_slack_ns 0.019 (fast, both modes, 60 ps uncertainty)
+    clock_slew_ps 127.5 (typical), ir_drop_pct 0.31, clock_latency_ns 2.125, clock_skew_ns 0.537
+
+The electrical check found no pin over its limit, and the least margin was
+0.441 ns against 0.595 ns at A_DIN[2] of u_symbol_buffer. ``make views-c``
+and ``make checks-c`` passed every check (scan shift of 9 chains and 3,790
+flops, four-state, SRAM inputs, utilization 59.2%, hold-buffer share
+0.44%, the clock report with every lead in its window at both corners, the
+tree slew, spare reach 198.8 um at most, the stricter antenna deck with 28
+markers none over 220, the LEF pins equal to B1's, the pin file check, and
+the self-tests). The insertion comparison missed B1 by up to 0.236 ns on
+three of eight figures and held the views to ``flow/insertion_c.tsv``,
+written from them by ``make insertion-retime``.
+
+Sign-off's power by instance splits as follows (``make power-split``):
+
+=================================  =========  ==========  =========  ==========
+group                              B1 cells   B1          C cells    C (G5)
+=================================  =========  ==========  =========  ==========
+clock leaf drivers                 757        9.767 mW    753        3.577 mW
+clock trunk and level buffers      499        7.738 mW    348        3.319 mW
+SRAM clock branches and loads      179        0.996 mW    25         0.448 mW
+clock gates                        71         0.166 mW    71         0.158 mW
+flip-flops                         3,843      14.334 mW   3,845      14.041 mW
+SRAMs                              9          17.279 mW   9          17.285 mW
+other logic, ties and fill         95,051     6.329 mW    97,668     6.707 mW
+total                              100,409    56.608 mW   102,719    45.535 mW
+=================================  =========  ==========  =========  ==========
+
+The tree draws 11.2 mW less and the block 11.1 mW less, 19.6% below B1 and
+4.5 mW inside the goal of 50.0 mW. The plan's budget gave 47.4 to 49.4 mW.
+The leaf drivers gave 6.2 mW against the 5.7 mW planned, and the levels and
+repeaters 4.4 mW against 2 to 4 mW, with 348 cells in place of 499 and
+sg13g2_buf_8 in place of sg13g2_buf_16. The macro branches and the dropped
+dummy loads gave 0.5 mW more. The rest of the logic draws 0.4 mW more, with
+the spare buffers and the repair cells of a new placement.
+
+``clock_c.png`` draws C's tree from its final DEF, each net as a star from
+its driver, coloured by the driver's size (sg13g2_buf_1 light green,
+sg13g2_buf_2 green, sg13g2_buf_4 blue, sg13g2_buf_8 orange, sg13g2_buf_16
+red, clock gates purple). ``routed_c.png`` shows the routed block as
+``routed.png`` does for A.
+
+What was not run
+----------------
+
+A clean-checkout ``make signoff`` of all four steppings and ``signoff run
+--release`` on C were not run. A, B and B1 were rebuilt by ``make gds
+gds-b gds-b1 synth-b1`` in a fresh clone (run C6), and A again by ``make
+gds`` at the last change to the shared scripts (run C7), each compared byte
+for byte with the release databases.

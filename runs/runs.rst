@@ -67,8 +67,8 @@ B10  fourth full sign-off, of B9                  sign-off, PASS     +0.041 ns  
 C1   make signoff, clean checkout of 9bb1ae8      sign-off, PASS     +0.041 ns   0.000 ns    +0.057 ns  0         0      603,870 um2          backend_05_clean_checkout.rst
 B11  SRAM clock trim in the routed repair         sign-off, PASS     +0.074 ns   0.000 ns    +0.055 ns  0         0      603,960 um2          backend_06_lead_trim.rst
 C2   make signoff, clean checkout of 0a0011a      sign-off, PASS     +0.074 ns   0.000 ns    +0.055 ns  0         0      603,965 um2          backend_06_lead_trim.rst
-A12  chain-only trim, slew repair on extraction  sign-off, FAIL     -0.165 ns   -0.196 ns   +0.056 ns  0         0      604,090 um2          backend_07_lead_windows.rst
-A13  slew mended without repair_design           sign-off, PASS     +0.148 ns   0.000 ns    +0.056 ns  0         0      604,139 um2          backend_07_lead_windows.rst
+A12  chain-only trim, slew repair on extraction   sign-off, FAIL     -0.165 ns   -0.196 ns   +0.056 ns  0            0      604,090 um2          backend_07_lead_windows.rst
+A13  slew mended without repair_design            sign-off, PASS     +0.148 ns   0.000 ns    +0.056 ns  0            0      604,139 um2          backend_07_lead_windows.rst
 E1   stepping B by ECO on A13                     sign-off, PASS     +0.137 ns   0.000 ns    +0.036 ns  0         0      605,810 um2          backend_09_stepping_b.rst
 C3   make signoff, clean checkout of 338cae9      sign-off, PASS     +0.148 ns   0.000 ns    +0.056 ns  0         0      604,139 um2          backend_10_clean_checkout.rst
 C4   make signoff, clean checkout of 2942902      sign-off, PASS     +0.148 ns   0.000 ns    +0.056 ns  0         0      604,139 um2          backend_10_clean_checkout.rst
@@ -122,3 +122,39 @@ report, whose figures its row gives. D2 failed on slew only.
 C5 ran ``make signoff`` from a clean checkout of commit 3adc07b and rebuilt
 A, B and B1 from the RTL and the patch. Its row gives stepping A; its B and
 B1 figures equal those of E2 and E3, and it rebuilt F1, E2 and E3 exactly.
+
+Stepping C
+----------
+
+T1 to T8 built trees on the placed database of run 8 with the macro clocks
+off, for the flow's own power estimate of the tree at the typical corner.
+G1 to G5 are ``make gds-c`` at 8 threads. Their setup and hold are
+sign-off's own where sign-off ran, else the flow's (marked). C6 and C7
+rebuilt A, B and B1 in fresh clones after the shared scripts changed.
+Back end 13 (``backend_13_stepping_c.rst``) has the records.
+
+===  ===============================================  =================  ===========  ==========  ===========  ===========
+run  change                                           stage reached      setup WNS    hold        tree power   power
+===  ===============================================  =================  ===========  ==========  ===========  ===========
+T1   A's tree settings, for reference                 tree               --           --          18.3 mW      --
+T2   sizes 2 to 8, buf_2 leaves, 200 um               tree               --           --          7.95 mW      --
+T3   buf_4 levels, 300 um                             tree               --           --          7.18 mW      --
+T4   every driver sized, levels to 0.45 ns            tree               --           --          6.09 mW      --
+T5   levels to 0.25 ns                                tree               --           --          6.19 mW      --
+T6   levels to 0.18 ns                                tree               --           --          6.35 mW      --
+T7   leaves sized only                                tree               --           --          7.65 mW      --
+T8   leaves sized, no dummy loads (taken)             tree               --           --          6.97 mW      --
+G1   first build of C                                 sign-off, FAIL     +0.130 ns    +0.027 ns   7.51 mW      45.56 mW
+G2   split tie nets routed again, macro outputs       sign-off, PASS     +0.192 ns    +0.039 ns   7.50 mW      45.55 mW
+G3   lead +0.2 ns, hard channels                      grt, FAIL          not read     not read    --           --
+G4   no buffer removal on global routes               final              -0.066 ns*   +0.038 ns*  --           --
+G5   rebuffer chains taken out                        sign-off, PASS     +0.234 ns    +0.019 ns   7.50 mW      45.53 mW
+C6   A, B, B1 rebuilt at commit 625ee0d               gds                same DEFs    --          --           --
+C7   A rebuilt at commit c89096e                      gds                REPLACE_C7   --          --           --
+===  ===============================================  =================  ===========  ==========  ===========  ===========
+
+The tree power of T1 to T8 is the flow's estimate of the clock group on
+placement parasitics, which reads 18.70 mW on B1's final database against
+sign-off's 18.67 mW. That of G1, G2 and G5 is sign-off's. Figures marked *
+are the flow's own on its extraction. G2 passed sign-off but failed the
+clock report and the spare reach of ``make checks-c``. G5 passed both.

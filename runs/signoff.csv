@@ -54,16 +54,16 @@ lacewing_mctx-c,bench_active_carriers,16
 lacewing_mctx-c,bench_cycles,37352
 lacewing_mctx-c,bench_sample_interval_max_cycles,11
 lacewing_mctx-c,bench_sample_interval_min_cycles,11
-lacewing_mctx-c,cell_area_um2,589519
+lacewing_mctx-c,cell_area_um2,588499
 lacewing_mctx-c,core_area_um2,1.75112e+06
 lacewing_mctx-c,die_area_um2,1.82495e+06
 lacewing_mctx-c,excepted_endpoints,332
 lacewing_mctx-c,exceptions,24
-lacewing_mctx-c,hold_slack_ns,0.039283
+lacewing_mctx-c,hold_slack_ns,0.019153
 lacewing_mctx-c,max_delays_ns,67.1
 lacewing_mctx-c,period_ns,7.1
-lacewing_mctx-c,power_mw,45.5518
-lacewing_mctx-c,setup_slack_ns,0.191735
+lacewing_mctx-c,power_mw,45.5349
+lacewing_mctx-c,setup_slack_ns,0.234136
 lacewing_mctx-c,synth_cells,34713
 lacewing_mctx-c,timed_endpoints,17353
-lacewing_mctx-c,wire_length_um,2.01278e+06
+lacewing_mctx-c,wire_length_um,2.0086e+06

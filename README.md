@@ -12,7 +12,7 @@ antenna.
 
 ## Status
 
-Release 1.1 of the block holds three steppings. Stepping A is the block as
+Release 1.2 of the block holds four steppings. Stepping A is the block as
 placed and routed from the RTL frozen at commit 254f8d7 (run A13). Stepping
 B is made from A's routed database by an ECO for 60 ps of hold uncertainty
 and a 0.8 ns transition limit, and carries 55 clusters of spare cells (run
@@ -20,43 +20,47 @@ E2). Stepping B1 is a metal-only change on B's routed database that fixes
 the burst input with those spares: a word that can't be written into the
 timeslot in which it was accepted is dropped and sets STATUS bit 4 (run E3;
 Lacewing-MCTX specification, Late and extra burst words in stepping B1). Its
-RTL and testbench are a patch in `eco/b1/` that make applies to a copy. The
-die and core are fixed as figures in the flow settings, and A rebuilt from
-them byte for byte (run F1).
+RTL and testbench are a patch in `eco/b1/` that make applies to a copy.
+Stepping C is the next all-layer revision: B1's RTL built again from
+synthesis with B's targets, B1's pins and a clock tree sized for power (run
+G5; Lacewing-MCTX floorplan, Stepping C). It draws 45.53 mW on the workload
+against B1's 56.61 mW and replaces B1 in the next all-layer tapeout, where
+the chip re-times its clock with C's views (Lacewing-MCTX integration,
+Release 1.2).
 
-All three give SIGNOFF PASS, pass every project check and pass `signoff
-run --release` (Release 1.1, in `runs/`). `make signoff` from a clean
-checkout of commit 3adc07b rebuilt all three from the RTL and the B1 patch,
-signed each off with `--record`, ran every project check and checked the
-views of all three, and passed in 146 min (run C5, Back end 12, in `runs/`).
-It rebuilt F1, E2 and E3 exactly, and its records equal theirs. The figures come from the
-databases that commit 3adc07b builds: A is that of release 1.0, and B and
-B1 were signed off with `--record` (runs E2 and E3, recorded in
-`runs/signoff.csv`), with `make checks-b` and `make checks-b1` passed on
-them.
+A, B and B1 are those of release 1.1, and give SIGNOFF PASS, pass every
+project check and pass `signoff run --release` (Release 1.1, in `runs/`).
+The flow scripts that C shares with them changed, and fresh clones rebuilt
+A, B and B1 from them with final DEFs equal byte for byte to the release
+databases (runs C6 and C7, Back end 13). C gives SIGNOFF PASS, recorded
+with `--record`, passes every project check of `make checks-c`, and its
+views pass the views check. Its figures come from the database that commit
+931cabc builds. Not yet run: a clean-checkout `make signoff` of all
+four steppings and `signoff run --release` on C, so release 1.2 is not
+complete.
 
 The table gives the targets of the specification against sign-off's figures
 and the project's checks on the final databases (Runs, in `runs/`).
 
-| target | limit | A (run A13) | B (run E2) | B1 (run E3) |
-|---|---|---|---|---|
-| setup WNS, slow corner, both modes | >= 0 at 7.10 ns, 0.21 ns uncertainty | +0.148 ns | +0.137 ns | +0.137 ns |
-| hold WNS, all corners, both modes | >= 0; 40 ps uncertainty for A, 60 ps for B and B1 | +0.056 ns | +0.036 ns | +0.036 ns |
-| max transition, core nets and SRAM pins | 1.2 ns for A, 0.8 ns for B and B1 | no pin over | no pin over (worst 0.701 ns) | no pin over (worst 0.775 ns) |
-| clock-tree slew at every tree pin, both corners | 0.8 ns | 0.395 ns | 0.395 ns | 0.395 ns |
-| SRAM clock lead | within each macro's derived window, both corners | 9 of 9 macros | 9 of 9 macros | 9 of 9 macros |
-| static IR drop per rail | 3% | 0.45% VDD, 0.10% VSS | 0.45% VDD, 0.10% VSS | 0.45% VDD, 0.10% VSS |
-| DRC and LVS | clean, no waiver | clean | clean | clean |
-| stricter antenna deck | ratio 200, up to 220 stands | 201.2 at most | 201.1 at most | 201.1 at most |
-| hold-buffer share | under 8% of cell area | 0.42% | 0.41% | 0.41% |
-| ECO change | at most 3% added or resized, no move over 10 um | | 2.56% with 880 spares, no cell of A moved | none added, removed or moved; 16 spares rewired, 49 nets rerouted, +3,213 um of wire |
-| equivalence with the synthesized netlist | proved | proved | proved against A's (3788 registers) | proved against the patched RTL's (3790 registers) |
-| scan | every flop in a chain | 3788 flops in 9 chains | same, 55 spare flops outside | 3790 flops in 9 chains, 53 spare flops outside |
-| output interval, 16 carriers | exactly 11 cycles | 11 to 11 cycles | same RTL | 11 to 11 cycles |
-| testbench, coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 100% lines, 99% branches; 27 of 30 and 20 of 20 | same RTL | 100% lines, 99% branches; 27 of 30 and 20 of 20 |
-| spare reach | every logic cell near a spare of each kind | | 207.1 um at most (limit 225 um) | |
-| die | at most 1,824,955 um2 | 2,667.36 x 684.18 um | same | same |
-| power, workload | none | 56.6 mW | 56.6 mW | 56.6 mW |
+| target | limit | A (run A13) | B (run E2) | B1 (run E3) | C (run G5) |
+|---|---|---|---|---|---|
+| setup WNS, slow corner, both modes | >= 0 at 7.10 ns, 0.21 ns uncertainty | +0.148 ns | +0.137 ns | +0.137 ns | +0.234 ns |
+| hold WNS, all corners, both modes | >= 0; 40 ps uncertainty for A, 60 ps for B, B1 and C | +0.056 ns | +0.036 ns | +0.036 ns | +0.019 ns |
+| max transition, core nets and SRAM pins | 1.2 ns for A, 0.8 ns for B, B1 and C | no pin over | no pin over (worst 0.701 ns) | no pin over (worst 0.775 ns) | no pin over |
+| clock-tree slew at every tree pin, both corners | 0.8 ns | 0.395 ns | 0.395 ns | 0.395 ns | 0.290 ns |
+| SRAM clock lead | within each macro's derived window, both corners | 9 of 9 macros | 9 of 9 macros | 9 of 9 macros | 9 of 9 macros, lead raised 0.2 ns |
+| static IR drop per rail | 3% | 0.45% VDD, 0.10% VSS | 0.45% VDD, 0.10% VSS | 0.45% VDD, 0.10% VSS | 0.31% VDD, 0.09% VSS |
+| DRC and LVS | clean, no waiver | clean | clean | clean | clean |
+| stricter antenna deck | ratio 200, up to 220 stands | 201.2 at most | 201.1 at most | 201.1 at most | 203.2 at most |
+| hold-buffer share | under 8% of cell area | 0.42% | 0.41% | 0.41% | 0.44% |
+| ECO change | at most 3% added or resized, no move over 10 um | | 2.56% with 880 spares, no cell of A moved | none added, removed or moved; 16 spares rewired, 49 nets rerouted, +3,213 um of wire | not an ECO |
+| equivalence with the synthesized netlist | proved | proved | proved against A's (3788 registers) | proved against the patched RTL's (3790 registers) | proved against B1's synthesis (3790 registers) |
+| scan | every flop in a chain | 3788 flops in 9 chains | same, 55 spare flops outside | 3790 flops in 9 chains, 53 spare flops outside | 3790 flops in 9 chains, 55 spare flops outside |
+| output interval, 16 carriers | exactly 11 cycles | 11 to 11 cycles | same RTL | 11 to 11 cycles | 11 to 11 cycles |
+| testbench, coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 100% lines, 99% branches; 27 of 30 and 20 of 20 | same RTL | 100% lines, 99% branches; 27 of 30 and 20 of 20 | 100% lines, 99% branches; 27 of 30 and 20 of 20 (B1's bench) |
+| spare reach | every logic cell near a spare of each kind | | 207.1 um at most (limit 225 um) | | 198.8 um at most |
+| die | at most 1,824,955 um2 | 2,667.36 x 684.18 um | same | same | same |
+| power, workload, and its split (tree, flip-flops, SRAMs, other) | 50.0 mW for C | 56.55 mW: 18.65, 14.33, 17.28, 6.29 | 56.59 mW: 18.66, 14.32, 17.28, 6.33 | 56.61 mW: 18.67, 14.33, 17.28, 6.33 | 45.53 mW: 7.50, 14.04, 17.29, 6.71 |
 
 What is open:
 
@@ -84,13 +88,29 @@ What is open:
   a shared file would change A's hashed inputs and rebuild A.
 - The block carries no metal fill. Its densities and what the chip's fill
   must respect are in Lacewing-MCTX integration, Fill and density.
+- C's clock insertion delays miss B1's by more than 0.1 ns on three of
+  eight figures (core_clk earliest at both corners, latest at the fast
+  corner, by up to 0.236 ns), so the chip re-times with C's views. `make
+  insertion-compare` holds C's views to the re-timing figures in
+  `flow/insertion_c.tsv`, not to B1's.
+- Release 1.2 has not been through a clean-checkout `make signoff` of all
+  four steppings, nor through `signoff run --release` on C. The power
+  goal, checks and views of C were run from the working tree.
+- C's hold slack at the fast corner is 19 ps at 60 ps of uncertainty
+  (B1 36 ps), and its worst clock-pin slew at the typical corner is
+  127.5 ps against 150 ps.
+- C's setup repair at the tree stage strings dozens of sg13g2_buf_1 on one
+  net, which the stage then takes out again (171 cells in run G5). The
+  cause inside the resizer was not found.
+- `make ci` now also synthesizes B1's RTL and runs C's flow through
+  placement with `signoff run --early`, REPLACE_CI.
 
 ## Documents
 
 - `doc/spec.rst`: the specification, with the frame timeline, arithmetic and schedules.
 - `doc/interface.rst`: ports, registers and what is seen at them.
 - `doc/design_review.rst`: review findings and the tests that cover them.
-- `doc/floorplan.rst`: outline, macro rows, pins, power grid, clock tree and scan.
+- `doc/floorplan.rst`: outline, macro rows, pins, power grid, clock tree and scan, and stepping C.
 - `doc/integration.rst`: the hand-off views and what the chip must provide.
 - `doc/model.rst`, `doc/verification.rst`, `doc/dft.rst`: the reference model, the testbench and the test checks.
 - `runs/`: the table of runs and a record of each run that decided something.
