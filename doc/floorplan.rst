@@ -760,7 +760,11 @@ corner binds, and u_pfb_bank1 has 82 ps of room there.
 
 The levels above the leaves keep the sizes that the tree builder balanced,
 and in run G5 every east interface register stays above the bound by the
-margin shown.
+margin shown. With the lead raised, u_ifft_buf1, u_pfb_bank0, u_pfb_bank2 and
+u_pfb_coef hang from ``clk_regs`` too, and u_symbol_buffer, u_ifft_buf0 and
+u_context from the net of the root buffer, so the same kind of bound holds
+for their registers. The clock report checks every one of them against its
+window at both corners.
 
 Insertion delay
 ~~~~~~~~~~~~~~~

@@ -150,7 +150,7 @@ G3   lead +0.2 ns, hard channels                      grt, FAIL          not rea
 G4   no buffer removal on global routes               final              -0.066 ns*   +0.038 ns*  --           --
 G5   rebuffer chains taken out                        sign-off, PASS     +0.234 ns    +0.019 ns   7.50 mW      45.53 mW
 C6   A, B, B1 rebuilt at commit 625ee0d               gds                same DEFs    --          --           --
-C7   A rebuilt at commit c89096e                      gds                REPLACE_C7   --          --           --
+C7   A rebuilt at commit c89096e                      gds                same DEF     --          --           --
 ===  ===============================================  =================  ===========  ==========  ===========  ===========
 
 The tree power of T1 to T8 is the flow's estimate of the clock group on
