@@ -103,7 +103,8 @@ What is open:
   net, which the stage then takes out again (171 cells in run G5). The
   cause inside the resizer was not found.
 - `make ci` now also synthesizes B1's RTL and runs C's flow through
-  placement with `signoff run --early`, REPLACE_CI.
+  placement with `signoff run --early`; `.ci/run` on a clean clone of commit
+  d23d265 passed in 16 min.
 
 ## Documents
 
