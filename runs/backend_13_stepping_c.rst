@@ -169,8 +169,9 @@ Sign-off of G5 with ``--record`` ended with ``SIGNOFF PASS lacewing_mctx-c:
     clock_slew_ps 127.5 (typical), ir_drop_pct 0.31, clock_latency_ns 2.125, clock_skew_ns 0.537
 
 The electrical check found no pin over its limit, and the least margin was
-0.441 ns against 0.595 ns at A_DIN[2] of u_symbol_buffer. ``make views-c``
-and ``make checks-c`` passed every check (scan shift of 9 chains and 3,790
+0.441 ns against 0.595 ns at A_DIN[2] of u_symbol_buffer. ``make
+views-c-check`` found no miss in C's views, and ``make checks-c`` passed
+every check (scan shift of 9 chains and 3,790
 flops, four-state, SRAM inputs, utilization 59.2%, hold-buffer share
 0.44%, the clock report with every lead in its window at both corners, the
 tree slew, spare reach 198.8 um at most, the stricter antenna deck with 28
