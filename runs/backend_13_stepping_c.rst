@@ -209,11 +209,13 @@ sg13g2_buf_2 green, sg13g2_buf_4 blue, sg13g2_buf_8 orange, sg13g2_buf_16
 red, clock gates purple). ``routed_c.png`` shows the routed block as
 ``routed.png`` does for A.
 
+``signoff run --release`` on G5 then ended with ``SIGNOFF PASS
+lacewing_mctx-c: 30 passed``, its record within the figures that G5 wrote.
+
 What was not run
 ----------------
 
-A clean-checkout ``make signoff`` of all four steppings and ``signoff run
---release`` on C were not run. A, B and B1 were rebuilt by ``make gds
+A clean-checkout ``make signoff`` of all four steppings was not run. A, B and B1 were rebuilt by ``make gds
 gds-b gds-b1 synth-b1`` in a fresh clone (run C6), and A again by ``make
 gds`` at the last change to the shared scripts (run C7), each compared byte
 for byte with the release databases.

@@ -35,9 +35,9 @@ A, B and B1 from them with final DEFs equal byte for byte to the release
 databases (runs C6 and C7, Back end 13). C gives SIGNOFF PASS, recorded
 with `--record`, passes every project check of `make checks-c`, and its
 views pass the views check. Its figures come from the database that commit
-931cabc builds. Not yet run: a clean-checkout `make signoff` of all
-four steppings and `signoff run --release` on C, so release 1.2 is not
-complete.
+931cabc builds, and `signoff run --release` on it passed (30 checks, its
+record within the recorded figures). Not yet run: a clean-checkout `make
+signoff` of all four steppings, so release 1.2 is not complete.
 
 The table gives the targets of the specification against sign-off's figures
 and the project's checks on the final databases (Runs, in `runs/`).
@@ -94,8 +94,8 @@ What is open:
   insertion-compare` holds C's views to the re-timing figures in
   `flow/insertion_c.tsv`, not to B1's.
 - Release 1.2 has not been through a clean-checkout `make signoff` of all
-  four steppings, nor through `signoff run --release` on C. The power
-  goal, checks and views of C were run from the working tree.
+  four steppings. C's sign-off, release bars, checks and views were run
+  from the working tree.
 - C's hold slack at the fast corner is 19 ps at 60 ps of uncertainty
   (B1 36 ps), and its worst clock-pin slew at the typical corner is
   127.5 ps against 150 ps.
