@@ -132,6 +132,10 @@ G1 to G5 are ``make gds-c`` at 8 threads. Their setup and hold are
 sign-off's own where sign-off ran, else the flow's (marked). C6 and C7
 rebuilt A, B and B1 in fresh clones after the shared scripts changed.
 Back end 13 (``backend_13_stepping_c.rst``) has the records.
+C8 is ``make signoff`` on a clean checkout, which rebuilt A, B, B1 and C
+and signed off each with the figures of A13, E2, E3 and G5; its row gives
+C, and ``signoff run --release`` passed on all four (Release 1.2,
+``release_1_2.rst``).
 
 ===  ===============================================  =================  ===========  ==========  ===========  ===========
 run  change                                           stage reached      setup WNS    hold        tree power   power
@@ -151,6 +155,7 @@ G4   no buffer removal on global routes               final              -0.066 
 G5   rebuffer chains taken out                        sign-off, PASS     +0.234 ns    +0.019 ns   7.50 mW      45.53 mW
 C6   A, B, B1 rebuilt at commit 625ee0d               gds                same DEFs    --          --           --
 C7   A rebuilt at commit c89096e                      gds                same DEF     --          --           --
+C8   make signoff of all four at commit f077f7a       release, PASS      +0.234 ns    +0.019 ns   7.50 mW      45.53 mW
 ===  ===============================================  =================  ===========  ==========  ===========  ===========
 
 The tree power of T1 to T8 is the flow's estimate of the clock group on
