@@ -195,6 +195,13 @@ other logic                        6.33 mW             6.71 mW
 total                              56.61 mW            45.53 mW
 =================================  ==================  ==================
 
+``make signoff`` from a clean checkout of commit f077f7a (run C8) rebuilt
+A, B, B1 and C, ended with SIGNOFF PASS for each, passed every project check
+of each and the views check of all four, and wrote sign-off records equal to
+those of A13, E2, E3 and G5. ``signoff run --release`` then passed on all
+four (Release 1.2, in ``runs/``). The views of release 1.2 are those that
+this run builds.
+
 Views
 -----
 

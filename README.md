@@ -35,9 +35,14 @@ A, B and B1 from them with final DEFs equal byte for byte to the release
 databases (runs C6 and C7, Back end 13). C gives SIGNOFF PASS, recorded
 with `--record`, passes every project check of `make checks-c`, and its
 views pass the views check. Its figures come from the database that commit
-931cabc builds, and `signoff run --release` on it passed (30 checks, its
-record within the recorded figures). Not yet run: a clean-checkout `make
-signoff` of all four steppings, so release 1.2 is not complete.
+931cabc builds (run G5).
+
+Release 1.2 is complete. `make signoff` on a clean checkout of commit
+f077f7a (run C8, 183 min) rebuilt A, B, B1 and C, ended with SIGNOFF PASS
+for each, passed every project check of each and the views check of all
+four, and its `--record` figures equal those of A13, E2, E3 and G5 in
+`runs/signoff.csv`. `signoff run --release` then passed on all four in the
+same clone (Release 1.2, in `runs/`).
 
 The table gives the targets of the specification against sign-off's figures
 and the project's checks on the final databases (Runs, in `runs/`).
@@ -93,15 +98,20 @@ What is open:
   corner, by up to 0.236 ns), so the chip re-times with C's views. `make
   insertion-compare` holds C's views to the re-timing figures in
   `flow/insertion_c.tsv`, not to B1's.
-- Release 1.2 has not been through a clean-checkout `make signoff` of all
-  four steppings. C's sign-off, release bars, checks and views were run
-  from the working tree.
+- Run C8 ran on a replaced machine, so its final DEFs were not set beside
+  those of the working-tree runs A13, E2, E3 and G5; its sign-off figures
+  equal theirs in full, and the SHA-256 of its DEFs are kept in its record
+  for the next rebuild. In a clone outside the project's folder the lock
+  check has nothing to compare; it passed in the working tree.
 - C's hold slack at the fast corner is 19 ps at 60 ps of uncertainty
   (B1 36 ps), and its worst clock-pin slew at the typical corner is
   127.5 ps against 150 ps.
 - C's setup repair at the tree stage strings dozens of sg13g2_buf_1 on one
-  net, which the stage then takes out again (171 cells in run G5). The
-  cause inside the resizer was not found.
+  net, which the stage then takes out again (171 cells in run G5). This is
+  a known behaviour of the flow's setup repair (`repair_timing` can string
+  rebuffer chains on a side path); the stage removes the chains by name and
+  skips the removal when there are none. Its cause inside the resizer was
+  not looked into.
 - `make ci` now also synthesizes B1's RTL and runs C's flow through
   placement with `signoff run --early`; `.ci/run` on a clean clone of commit
   d23d265 passed in 16 min.
