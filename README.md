@@ -114,7 +114,7 @@ What is open:
   not looked into.
 - `make ci` now also synthesizes B1's RTL and runs C's flow through
   placement with `signoff run --early`; `.ci/run` on a clean clone of commit
-  d23d265 passed in 16 min.
+  055fe55, with an empty HOME, passed in 15 min.
 
 ## Documents
 
