@@ -269,8 +269,9 @@ are the faults that review could show, with the change that followed.
      - A transfer already acknowledged when rst_n asserts ends normally, against
        the stated PSLVERR.
      - minor
-     - The specification states that such a transfer ends normally with its data,
-       which is held in registers without reset.
+     - The specification and the interface state that such a transfer completes
+       with PSLVERR, unless apb_pready is already high, in which case it ends
+       with the response it has.
      - APB unit test with rst_n in each cycle of a transfer.
    * - N6
      - The interface and specification disagreed on accesses during the clear

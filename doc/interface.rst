@@ -74,7 +74,7 @@ bit  access  meaning
 ===  ======  ==================================================================
 0    RO      bank in force for the modulator, changes at F(m_b) - 416
 1    RO      write window closed (between a taken strobe and the window opening)
-2    W1C     a strobe was not taken (sticky)
+2    W1C     a strobe was not taken (sticky, set at t_s + 1)
 3    RO      the core is out of reset and the clear pass has ended
 4    W1C     a burst word was dropped (sticky, stepping B1; reads 0 in A and B)
 ===  ======  ==================================================================
@@ -102,6 +102,8 @@ Burst input
 -----------
 
 A word is accepted at an edge where bst_valid and bst_ready are both high.
+bst_valid may fall, and bst_carrier and bst_data may change, until the word
+is accepted. Only the values at the accepting edge count.
 bst_ready is low in the cycle after each accepted word and stays low until
 the word is written into the symbol buffer, at one of the write edges e with
 (e - F(0)) mod 11 = 5. A carrier takes five words for each timeslot. Its
@@ -111,7 +113,7 @@ that arrive while the window is closed wait in the same way. bst_ready is low
 while the core is in reset and until F(0).
 
 The last word of a timeslot must be accepted at least 12 cycles before the
-strobe. A word accepted later misses the last write edge before the window
+strobe. A word accepted later can miss the last write edge before the window
 closes, becomes word 0 of the following timeslot, and every later burst of
 that carrier then lands one word late. One holding register serves all
 carriers, so while a sixth word of one carrier waits for the window, no other
@@ -142,6 +144,9 @@ exact rules.
 Where requests meet
 -------------------
 
+A transfer acts at one core edge between the end of its setup phase and
+PREADY, which comes within 12 pclk cycles of the setup phase.
+
 ================================  ===============================================================
 case                              outcome
 ================================  ===============================================================
@@ -151,19 +156,24 @@ strobe during the IFFT load       bins loaded at edges from t_s + 4 use the new 
 strobe during a carrier's pass    no effect on the pass; the timeslot starts at m_b
 two strobes within one window     the second is not taken and sets STATUS bit 2
 strobe before F(0)                not taken, sets STATUS bit 2
+missed strobe and STATUS write    the bit stays set
+of bit 2 at one core edge
+missed strobe and STATUS read at  the read returns bit 2 as it was before
+one core edge
 several carriers on one bin       exact sum of all enabled carriers, then saturated once to 16 bits
 APB write to the bank in force    PSLVERR, no effect
-APB write while the window is     PSLVERR, no effect
+CFG write while the window is     PSLVERR, no effect
 closed
 APB config read                   always allowed, returns the memory word
 APB and datapath on the context   the datapath has fixed cycles; APB waits for a free cycle
 or coefficient memory
 coefficient write while running   takes effect from the next read of that word; which output
                                   sample first uses it is not specified
-CARRIER_EN write within 16        may take effect at that strobe or the next; the order is free
-cycles of a strobe
-OUT_GAIN write                    takes effect within 16 cycles; which sample first uses it is
-                                  not specified
+CARRIER_EN write and strobe       a write that completes before the strobe is loaded at it, one
+                                  whose setup phase starts after it at the next strobe, and one
+                                  in progress at the strobe at either
+OUT_GAIN write                    takes effect within 16 cycles after PREADY; which sample first
+                                  uses it is not specified
 burst word and modulator read     burst writes use their own edges, so they never meet
 short burst                       the missing words keep their old contents
 long burst                        A and B: the sixth word waits for the next timeslot (see above);
@@ -200,14 +210,19 @@ Resets
        kept. Every APB transfer completes with PSLVERR and no effect until the
        core is running. The first iq_valid is at F(0) + K_OUT.
    * - transfer in flight when rst_n falls
-     - It completes with PSLVERR. A memory write may already have taken effect.
+     - It completes with PSLVERR, unless apb_pready is already high, in which
+       case it ends with the response it has. A memory write may already have
+       taken effect.
    * - presetn alone
      - The datapath runs on. The core-side registers are kept. The APB side
-       starts no new request until the acknowledge is low.
+       starts no new request until the acknowledge is low. A transfer that it
+       cuts off is done whole or not at all.
    * - both
      - As both above.
 
 rst_n must be low for at least 80 ns and presetn for at least 3 pclk cycles.
+pclk can stop between transfers. After rst_n rises it must run for 2 cycles
+before the next transfer.
 No port accepts a transfer while the logic behind it is in reset: bst_ready
 is low, and APB transfers end with PSLVERR while the core is in reset. While
 presetn is low, apb_pready is low.

@@ -32,7 +32,8 @@ Every time in this document is a rising edge of ``clk``. Edge 0 is the first
 edge at which core registers can leave their reset state. If ``rst_n`` is
 first sampled high at edge E by the first stage of the reset synchronizer,
 edge 0 is edge E+2. An input is seen at edge e when it is high at the input
-port at edge e.
+port at edge e. An output is at edge e when the register that drives it loads
+at e, so a receiver sees it at edge e + 1.
 
 Frame n starts at edge F(n) = 264 + 352 n. Frame cycle c of frame n is edge
 F(n) + c. Slot s (0 to 31) of a frame covers frame cycles 11 s to 11 s + 10,
@@ -414,7 +415,8 @@ context memory. Burst bits, carrier configuration, the map registers and
 coefficients are kept. Every carrier's enable is 0, bank 0 is in force for the map and the
 modulator, the modulator reads symbol half 0 and bursts go to half 1. Every
 wcnt(c) is 0, the write window is open and the holding register is empty, so
-a word held when rst_n asserts is lost. Software writes both configuration
+a word held when rst_n asserts is lost, and a word written at an edge before
+rst_n falls is kept. Software writes both configuration
 banks before it enables a carrier.
 
 After power-up the configuration memory holds no defined values, and
@@ -438,15 +440,16 @@ Address, data and direction are held in registers without reset while the
 request is up. The core side (``mctx_regs``) performs the access, then raises
 the acknowledge with the read data and the error flag. The APB side completes
 the transfer with PREADY when it sees the acknowledge, drops the request, and
-starts no new request until it sees the acknowledge low.
+starts no new request until it sees the acknowledge low. A transfer acts at
+one core edge between the end of its setup phase and PREADY, which comes
+within 12 pclk cycles of the setup phase.
 
 The core's reset state is synchronized into the APB domain. While the core is
-in reset, every transfer completes with PSLVERR and no effect, and a transfer
-whose request is up when rst_n asserts also ends with PSLVERR, unless the APB
-side has already seen its acknowledge, in which case it ends normally with
-its data. A transfer that ends with PSLVERR may already have written a memory
-that the clear pass keeps. An APB reset
-alone leaves the datapath running on its current configuration.
+in reset, every transfer completes with PSLVERR and no effect. A transfer
+that is open when rst_n asserts completes with PSLVERR, unless apb_pready is
+already high, in which case it ends with the response it has. A memory write
+may already have taken effect. An APB reset alone leaves the datapath
+running on its current configuration.
 
 Unit interfaces
 ---------------
