@@ -61,9 +61,14 @@ set_output_delay {*}$apb_outside -max 3.2 [get_ports {scan_out[8]}]
 set_output_delay {*}$apb_outside -min 0.0 [get_ports {scan_out[8]}]
 
 # APB request into the core
-# The request is synchronized by two flops, and the payload is held stable
-# from one pclk edge before the request until the acknowledge returns. Both
-# only need to arrive within one core period.
+# The request is synchronized by two flops. The payload is loaded at the
+# pclk edge that raises the request and changes again only at a request
+# started after the core has dropped its acknowledge. The core copies it at
+# the second core edge after the first edge at which the synchronizer's
+# first flop can take the request, so a payload that arrives within one core
+# period of its launch has one core period to spare. Bounding the request
+# to one core period as well keeps the crossing's latency to the
+# synchronizer's edges.
 set_max_delay 7.10 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_pins {u_regs.u_req_sync.stage1*/D}]
 set_false_path -hold -from [get_clocks apb_clk] -to [get_pins {u_regs.u_req_sync.stage1*/D}]
 set apb_payload [get_cells {u_apb.xfer_write* u_apb.xfer_addr* u_apb.xfer_wdata*}]
@@ -71,8 +76,13 @@ set_max_delay 7.10 -ignore_clock_latency -from $apb_payload -to [get_clocks core
 set_false_path -hold -from $apb_payload -to [get_clocks core_clk]
 
 # Core acknowledge back to APB
-# The read data and error flag are stable while the acknowledge is high, and
-# the APB side reads them only after the synchronized acknowledge.
+# The acknowledge is synchronized by two flops. The read data and error flag
+# are loaded at the core edge that raises the acknowledge and hold while it
+# is high. The APB side copies them at the second pclk edge after the first
+# edge at which the synchronizer's first flop can take the acknowledge, so a
+# response that arrives within one pclk period of its launch has one pclk
+# period to spare. Bounding the acknowledge to one pclk period as well keeps
+# the crossing's latency to the synchronizer's edges.
 set_max_delay 20.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_pins {u_apb.u_ack_sync.stage1*/D}]
 set_false_path -hold -from [get_clocks core_clk] -to [get_pins {u_apb.u_ack_sync.stage1*/D}]
 set core_response [get_cells {u_regs.xfer_rdata* u_regs.xfer_err*}]
@@ -81,7 +91,9 @@ set_false_path -hold -from $core_response -to [get_clocks apb_clk]
 
 # Asynchronous resets
 # rst_n and presetn assert at once and release through two-flop
-# synchronizers. Bound the release to one period of the receiving clock.
+# synchronizers whose first flop takes a constant 1, so a release near an
+# edge moves the synchronizer's output by at most one edge and removal is not
+# timed. Bound the release to one period of the receiving clock.
 set core_reset_sync [get_pins {u_core_reset.stage*/RESET_B}]
 set apb_reset_sync [get_pins {u_apb.u_apb_reset.stage*/RESET_B}]
 set apb_core_reset_sync [get_pins {u_apb.u_core_reset.stage*/RESET_B}]

@@ -1,4 +1,4 @@
-include = "signoff/lacewing_mctx.limits.toml"
+include = "signoff/lacewing_mctx_b.limits.toml"
 name = "lacewing_mctx-b"
 design = "design.json"
 patience = 3

@@ -1,4 +1,4 @@
-include = "signoff/lacewing_mctx.limits.toml"
+include = "signoff/lacewing_mctx_b.limits.toml"
 name = "lacewing_mctx-b1"
 design = "build/b1/src/design.json"
 patience = 3
