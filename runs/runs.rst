@@ -198,6 +198,7 @@ R2   A, B, B1, C rebuilt at commit 20443cf            gds                C diffe
 R3   C rebuilt at commit 89b2d87                      gds                same DEF     --           --           --        --
 R4   A rebuilt at commit 89b2d87                      gds                same DEF     --           --           --        --
 R5   A and C rebuilt at commit 1b93489                gds                same DEFs    --           --           --        --
+R6   all five rebuilt at cc13323 from an empty build  sign-off, OPEN     -0.237 ns    -1.60 ns     +0.031 ns    0         47.52 mW
 ===  ===============================================  =================  ===========  ===========  ===========  ========  ===========
 
 D6 failed sign-off on setup (35 endpoints), hold (13 endpoints) and the
@@ -214,6 +215,13 @@ DEF equal those of run C8 byte for byte (SHA-256 of release 1.2).
 R4 and R5 ran again every stage of A and C whose scripts had changed since
 R3 (A's tree and routed ECO stages, C's routed ECO stage). Each wrote the
 same database as before, and all four final DEFs equal release 1.2's.
+
+R6 built every stepping from an empty build folder after B and B1 took B's
+own limits file and the APB crossing's reasons were rewritten in
+``constraints/func.sdc`` (Back end 15, ``backend_15_b_limits.rst``). The
+final DEFs of A to C equal release 1.2's, A to C gave SIGNOFF PASS with the
+figures of A13, E2, E3 and G5, and its row gives D, whose sign-off figures
+equal D11's.
 
 D8 failed sign-off on setup (62 endpoints, behind a 0.84 ns hold cell) and
 on the slew of u_symbol_buffer's clock branch (0.954 ns), and passed every

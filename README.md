@@ -39,6 +39,9 @@ adds D, is not complete.
 
 A, B and B1 are those of release 1.1, and give SIGNOFF PASS, pass every
 project check and pass `signoff run --release` (Release 1.1, in `runs/`).
+B and B1 are signed off against B's own limits
+(`signoff/lacewing_mctx_b.limits.toml`: 0.8 ns of transition and 60 ps of
+hold uncertainty on every clock), recorded with `--record` in run R6.
 The flow scripts that C shares with them changed, and fresh clones rebuilt
 A, B and B1 from them with final DEFs equal byte for byte to the release
 databases (runs C6 and C7, Back end 13). C gives SIGNOFF PASS, recorded
@@ -49,9 +52,13 @@ views pass the views check. Its figures come from the database that commit
 The flow scripts that D shares with A to C changed for D. Runs R1 to R5
 rebuilt A, B, B1 and C from them in the working tree: every stage whose
 scripts changed ran again, and the final DEFs of all four equal the
-SHA-256 of release 1.2 (`runs/release_1_2.sha256`; Runs, in `runs/`). A
-`make signoff` of all five steppings from a clean checkout has not been
-run yet.
+SHA-256 of release 1.2 (`runs/release_1_2.sha256`; Runs, in `runs/`).
+Run R6 built all five steppings from an empty build folder at commit
+cc13323: the final DEFs of A to C again equal release 1.2's, A to C gave
+SIGNOFF PASS with the figures below, their project checks and the views
+check passed, and D's sign-off figures equal D11's (Back end 15, in
+`runs/`). A `make signoff` of all five steppings as one command from a
+clean checkout has not been run yet.
 
 Release 1.2 is complete. `make signoff` on a clean checkout of commit
 f077f7a (run C8, 183 min) rebuilt A, B, B1 and C, ended with SIGNOFF PASS
@@ -62,7 +69,8 @@ same clone (Release 1.2, in `runs/`).
 
 The table gives the targets of the specification against sign-off's figures
 and the project's checks on the final databases (Runs, in `runs/`). D's
-figures come from the database that commit 1b93489 builds.
+figures come from the database that commit 1b93489 builds, and run R6
+at commit cc13323 gave the same sign-off figures.
 
 | target | limit | A (run A13) | B (run E2) | B1 (run E3) | C (run G5) | D (run D11) |
 |---|---|---|---|---|---|---|
@@ -147,7 +155,7 @@ What is open:
   was not tried (Lacewing-MCTX floorplan, Derivative D, Register skew).
 - Release 1.3 is not complete: `make signoff` of all five steppings from a
   clean checkout and `signoff run --release` on them have not been run. A
-  to C were rebuilt in the working tree only (runs R1 to R5).
+  to C were rebuilt in the working tree only (runs R1 to R6).
 - D takes its own insertion delays (latest 2.62 ns slow, 1.19 ns fast,
   against C's 2.09 and 0.94 ns), so the chip re-times with D's views
   (Lacewing-MCTX integration, Derivative D).
