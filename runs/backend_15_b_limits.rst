@@ -72,5 +72,11 @@ the spare reach (256.8 um) and the stricter antenna deck (237.8). D's
 sign-off ended SIGNOFF OPEN, on setup alone (-0.237 ns on 19 endpoints),
 with every figure equal to D11's.
 
+``signoff run --release`` then passed on B and B1 in the working tree
+(31 checks each, ``record`` within its bounds of ``signoff.csv``). It did
+not run the kit's extra DRC rules, since the block has over 10,000 cells;
+the sign-off runs above ran them and passed. ``.ci/run`` on a clean clone of
+commit 117bf1b, with an empty HOME, passed in 25.8 min.
+
 Not run: ``make signoff`` as one command from a clean checkout, and
-``signoff run --release``.
+``signoff run --release`` on A, C and D.

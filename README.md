@@ -41,7 +41,8 @@ A, B and B1 are those of release 1.1, and give SIGNOFF PASS, pass every
 project check and pass `signoff run --release` (Release 1.1, in `runs/`).
 B and B1 are signed off against B's own limits
 (`signoff/lacewing_mctx_b.limits.toml`: 0.8 ns of transition and 60 ps of
-hold uncertainty on every clock), recorded with `--record` in run R6.
+hold uncertainty on every clock), recorded with `--record` in run R6,
+and pass `signoff run --release` against them.
 The flow scripts that C shares with them changed, and fresh clones rebuilt
 A, B and B1 from them with final DEFs equal byte for byte to the release
 databases (runs C6 and C7, Back end 13). C gives SIGNOFF PASS, recorded
@@ -163,7 +164,7 @@ What is open:
   leaves out the routed stage's 42 `eco_hold` delay cells of D.
 - `make ci` also synthesizes B1's RTL and runs C's and D's flows through
   placement with `signoff run --early` on each; `.ci/run` on a clean clone
-  of commit 86f5f05, with an empty HOME, passed in 18.8 min.
+  of commit 117bf1b, with an empty HOME, passed in 25.8 min.
 
 ## Documents
 
