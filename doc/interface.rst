@@ -221,8 +221,9 @@ Resets
      - As both above.
 
 rst_n must be low for at least 80 ns and presetn for at least 3 pclk cycles.
-pclk can stop between transfers. After rst_n rises it must run for 2 cycles
-before the next transfer.
+pclk can stop between transfers. A transfer whose setup phase starts before the
+second rising edge of pclk after rst_n rises completes with PSLVERR and no
+effect.
 No port accepts a transfer while the logic behind it is in reset: bst_ready
 is low, and APB transfers end with PSLVERR while the core is in reset. While
 presetn is low, apb_pready is low.
