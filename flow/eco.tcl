@@ -2,6 +2,13 @@
 
 source $::env(PROJECT_ROOT)/flow/backend_common.tcl
 
+# Read the settings of this stage alone (FLOW_ECO_SETTINGS)
+if {[info exists ::env(FLOW_ECO_SETTINGS)]} {
+    foreach path $::env(FLOW_ECO_SETTINGS) {
+        read_settings $project/$path
+    }
+}
+
 read_db $flow_out/5_route.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -182,6 +189,33 @@ if {[info exists setting(CLOCK_LEAF_SLEW_ROUTED)]} {
         if {$grown == 0} {
             break
         }
+    }
+}
+
+# Clock chosen branches of the tree later
+# Only a stepping that sets CLOCK_DELAY_CELLS does this. Each entry is the
+# clock input of a tree buffer or clock gate, as instance/pin with the
+# database's escapes, and after a colon the cell that goes in front of that
+# input, beside it, so that every register below the input is clocked later
+# by the cell's delay. The entries are split at blanks, not read as a list,
+# so that the escapes stay. Their reasons are in the stepping's settings. An
+# input that the database doesn't hold stops the stage.
+if {[info exists setting(CLOCK_DELAY_CELLS)]} {
+    foreach entry [regexp -all -inline {\S+} $setting(CLOCK_DELAY_CELLS)] {
+        if {![regexp {^(.+)/([^/:]+):(\S+)$} $entry -> name pin cell]} {
+            error "eco: CLOCK_DELAY_CELLS entry $entry is not instance/pin:cell"
+        }
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || [$inst findITerm $pin] eq "NULL" || [[$inst findITerm $pin] getNet] eq "NULL"} {
+            error "eco: CLOCK_DELAY_CELLS names $name/$pin, which this database doesn't hold"
+        }
+        set input [$inst findITerm $pin]
+        lassign [$input getAvgXY] -> x y
+        set delay_cell [insert_buffer -buffer_cell $cell -net [[$input getNet] getName] \
+            -load_pins [list [sta::find_pin $name/$pin]] \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name eco_clock_delay -net_name eco_clock_delay_net]
+        puts "eco: [get_full_name $delay_cell] ($cell) in front of $name/$pin"
     }
 }
 

@@ -6,12 +6,15 @@ FLOW_THREADS ?= 8
 FLOW_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 FLOW_ORFS_RESULTS := $(FLOW_OUT)/orfs/results/ihp-sg13g2/lacewing_mctx/base
 FLOW_OPENROAD = env PROJECT_ROOT=$(CURDIR) FLOW_OUT=$(CURDIR)/$(FLOW_OUT) FLOW_THREADS=$(FLOW_THREADS) \
-	FLOW_SETTINGS_EXTRA="$(FLOW_SETTINGS_EXTRA)" openroad -no_init -threads $(FLOW_THREADS) -exit
+	FLOW_SETTINGS_EXTRA="$(FLOW_SETTINGS_EXTRA)" FLOW_ECO_SETTINGS="$(FLOW_ECO_SETTINGS)" openroad -no_init -threads $(FLOW_THREADS) -exit
 
 # A stepping's own settings, the files they name, and its netlist
 # FLOW_SYNTH_FROM names a netlist synthesized elsewhere, which is copied in
-# place of a synthesis run.
+# place of a synthesis run. FLOW_ECO_SETTINGS names settings files that only
+# the routed repair reads, so that a change to them redoes the stepping from
+# that stage.
 FLOW_SETTINGS_EXTRA ?=
+FLOW_ECO_SETTINGS ?=
 FLOW_STEPPING_INPUTS ?=
 FLOW_CTS_INPUTS ?=
 FLOW_SYNTH_FROM ?=
