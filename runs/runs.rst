@@ -199,6 +199,9 @@ R3   C rebuilt at commit 89b2d87                      gds                same DE
 R4   A rebuilt at commit 89b2d87                      gds                same DEF     --           --           --        --
 R5   A and C rebuilt at commit 1b93489                gds                same DEFs    --           --           --        --
 R6   all five rebuilt at cc13323 from an empty build  sign-off, OPEN     -0.237 ns    -1.60 ns     +0.031 ns    0         47.52 mW
+D12  R6 with six later clock branches at the ECO      sign-off, FAIL     -0.021 ns    -0.02 ns     +0.025 ns    0         47.54 mW
+D13  D12 with six more, twelve in all                 sign-off, PASS     +0.041 ns    0            +0.026 ns    0         47.58 mW
+R7   A and C routed ECO again with the new step       gds                same DEFs    --           --           --        --
 ===  ===============================================  =================  ===========  ===========  ===========  ========  ===========
 
 D6 failed sign-off on setup (35 endpoints), hold (13 endpoints) and the
@@ -222,6 +225,12 @@ own limits file and the APB crossing's reasons were rewritten in
 final DEFs of A to C equal release 1.2's, A to C gave SIGNOFF PASS with the
 figures of A13, E2, E3 and G5, and its row gives D, whose sign-off figures
 equal D11's.
+
+D12 and D13 put delay cells in front of chosen clock branches in D's routed
+ECO stage (Back end 16, ``backend_16_d_clock_delays.rst``). D13 gave
+SIGNOFF PASS and is D's record in ``signoff.csv``. R7 ran A's and C's routed
+ECO stages again after that stage's script changed; both final DEFs equal
+release 1.2's.
 
 D8 failed sign-off on setup (62 endpoints, behind a 0.84 ns hold cell) and
 on the slew of u_symbol_buffer's clock branch (0.954 ns), and passed every
