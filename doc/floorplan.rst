@@ -1054,12 +1054,25 @@ gets a shallow, early subtree. The east end, nearest ``clk``, is not where
 the extremes lie.
 
 The spread costs setup where data runs from a late branch into an early
-one. D's failing paths all start at ``u_frame_seq.frame_odd`` (ungated,
+one. D11's failing paths all start at ``u_frame_seq.frame_odd`` (ungated,
 2.645 ns) and end at the IFFT load's partial sums behind the sum gate
-(2.068 ns), so 0.58 ns of skew works against them. A delay on the sum
-gate's clock input would move that branch later by the same amount, which
-those paths need, but it also delays the sums' own launch into the rest of
-the load, and it was not tried.
+(2.068 ns), so 0.58 ns of skew works against them.
+
+A delay on the sum gate's own clock input would have moved all 128 of its
+registers, but ``u_ifft.total_step`` behind it had only 0.022 ns of setup
+slack into the IFFT write data. The gate's east branch holds every failing
+partial sum and carry and the q-side totals, whose own launch had 0.513 ns
+to spare, and not ``total_step``. D's routed ECO stage therefore puts a
+sg13g2_dlygate4sd2_1 (0.345 ns at the slow corner) in front of that
+branch, and eleven more delay cells in front of four other leaves of the
+IFFT engine's tree, a leaf of the register tree, two leaves of the write
+data gate's tree and the clock inputs of three clock gates of the sample
+file and the remapper, each where the paths below it had setup to give at
+the slow corner and hold to give at the fast one (``flow/eco_d.mk``, with
+the figures of each choice; Back end 16 in ``runs/``). At the slow corner
+in D13 the sum gate's registers are clocked at 2.294 to 2.557 ns and the
+register latency spans 2.215 to 3.052 ns (skew 0.837 ns), and the worst
+setup path is ``u_ifft.total_step[1]`` to ``wdata[41]`` at +0.041 ns.
 
 Before and after
 ~~~~~~~~~~~~~~~~
@@ -1087,8 +1100,18 @@ tree, flip-flops, SRAMs, other       7.50, 14.04, 17.29, 6.71 mW         8.77, 1
 
 The shorter outline puts 10% less area around the same logic. The wire
 grew by 11.4%, and the tree by 1.27 mW, since the register tree reaches
-further from a clock pin at one end of the south gap. D's setup miss is
-listed as open (README), with its cause above.
+further from a clock pin at one end of the south gap. D11's setup miss
+had the cause above.
+
+D13 differs from D11 only in its routed ECO stage, with the twelve later
+clock branches of Register skew. Its sign-off reads setup +0.041 ns
+(``u_ifft.total_step[1]`` to ``wdata[41]``) and hold +0.026 ns at 60 ps,
+2,237.2 mm of wire, 47.58 mW (tree 8.82, flip-flops 14.07, SRAMs 17.27,
+other 7.42 mW); its final netlist has 2,835 buf_1, 1,811 buf_2, 1,571
+buf_4, 903 buf_8 and 82 buf_16 and 528 delay cells; the register latency
+spans 2.215 to 3.052 ns at the slow corner and 0.947 to 1.335 ns at the
+fast one (skew 0.837 and 0.388 ns), and the latest insertion delay of its
+views is 2.646 and 1.197 ns.
 
 Pictures of D are ``runs/placed_d.png``, ``runs/routed_d.png`` and
 ``runs/clock_d.png`` (``make plot-d``).

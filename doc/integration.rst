@@ -207,8 +207,8 @@ Derivative D
 
 Derivative D is stepping C's design for a slot of 2,400.00 x 684.18 um, the
 same height and 267.36 um shorter, for a chip that has 10% less area for
-each instance (Lacewing-MCTX floorplan, Derivative D). It is run D11 (Back end 14,
-in ``runs/``). Its function, registers, testbench (B1's),
+each instance (Lacewing-MCTX floorplan, Derivative D). It is run D13 (Back
+ends 14 and 16, in ``runs/``). Its function, registers, testbench (B1's),
 constraints (C's, with B's hold uncertainty and transition limit) and
 supplies are C's. The final database is ``build/flow/d/final.odb``, made
 by ``make gds-d`` with ``flow/settings_d.mk``, its views are in
@@ -244,15 +244,17 @@ pins                                count   x in B1 and C (um)               x i
 against it (``make pin-file-check-d``) and, for the west and east pins,
 against B1's (``make pin-compare-d``).
 
-D is not signed off. Sign-off of run D11 passed every check but setup at
-the slow corner in the functional mode, which misses by 0.237 ns on 19
-endpoints (Lacewing-MCTX floorplan, Derivative D, and the open items of the
-README). Use its views for floorplanning and budgeting the chip, and not
-for tape-out.
+D gives SIGNOFF PASS in run D13, with setup +0.041 ns at the slow corner
+and hold +0.026 ns at 60 ps of uncertainty. Its routed ECO stage clocks
+twelve chosen branches of the tree later with delay cells, which the views
+include. Three of D's project checks still miss (the clock report's lead
+windows of u_context, u_ifft_buf1 and u_symbol_buffer at the fast corner,
+the spare reach at one row end and the stricter antenna deck; open items
+of the README), and release 1.3, which adds D, is not complete.
 
 D's clock insertion delays are its own. Its register tree reaches further
 from ``clk``, which now stands at the east end of the south gap, and the
-latest core_clk register arrives 0.53 ns later than in C at the slow corner.
+latest core_clk register arrives 0.56 ns later than in C at the slow corner.
 Bring ``clk`` early by D's latest insertion delay below, and take the input
 hold values from D's timing models. ``flow/insertion_d.tsv`` holds these
 figures, written from D's views by ``make insertion-figures-d``, and ``make
@@ -261,29 +263,30 @@ insertion-compare-d`` holds the views to them.
 =========  ======  ==================  ==================  ==================  ==================
 clock      pin     earliest, slow      latest, slow        earliest, fast      latest, fast
 =========  ======  ==================  ==================  ==================  ==================
-core_clk   clk     0.86 ns             2.62 ns             0.39 ns             1.19 ns
+core_clk   clk     0.87 ns             2.65 ns             0.39 ns             1.20 ns
 apb_clk    pclk    0.45 ns             0.50 ns             0.21 ns             0.23 ns
 =========  ======  ==================  ==================  ==================  ==================
 
 The largest value in the hold_rising tables of D's core_clk inputs is
-1.56 ns at the slow corner and 0.69 ns at the fast corner (1.27 and 0.59 ns
-in C's views by the same reading), and no apb_clk input needs hold above
+1.55 ns at the slow corner and 0.69 ns at the fast corner, both at
+``scan_in[3]``, read from the views of run D13 (1.30 and 0.60 ns in C's
+views by the same reading, as in Release 1.2 above), and no apb_clk input needs hold above
 zero. They are met when the chip brings ``clk`` early by D's latest
 insertion delay.
 
-D draws 47.52 mW on the workload run (sign-off of D11), 1.99 mW more than
+D draws 47.58 mW on the workload run (sign-off of D13), 2.05 mW more than
 C, under the goal of 50.0 mW. The longer tree of the shorter outline takes
 most of it. Sign-off's power of each instance splits as follows (``make
 power-split``):
 
 =================================  ==================  ==================
-group                              C (G5)              D (D11)
+group                              C (G5)              D (D13)
 =================================  ==================  ==================
-clock tree, with its 71 gates      7.50 mW             8.77 mW
+clock tree, with its 71 gates      7.50 mW             8.82 mW
 flip-flops                         14.04 mW            14.07 mW
 SRAMs                              17.29 mW            17.27 mW
-other logic                        6.71 mW             7.41 mW
-total                              45.53 mW            47.52 mW
+other logic                        6.71 mW             7.42 mW
+total                              45.53 mW            47.58 mW
 =================================  ==================  ==================
 
 Views

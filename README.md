@@ -29,13 +29,15 @@ the chip re-times its clock with C's views (Lacewing-MCTX integration,
 Release 1.2).
 
 Derivative D is C's design in a slot of 2,400.00 x 684.18 um, 10% less die
-area, for the next chip (Lacewing-MCTX floorplan, Derivative D; run D11).
+area, for the next chip (Lacewing-MCTX floorplan, Derivative D; run D13).
 Its outline, macro plan, pins, spare grid and feed points are its own, and
-its function, testbench, constraints and supplies are C's. **D is not
-signed off.** Sign-off of D11 passed every check but setup, which misses by
-0.237 ns on 19 endpoints at the slow corner, and three of D's project
-checks miss (the list below and `signoff/pending`). Release 1.3, which
-adds D, is not complete.
+its function, testbench, constraints and supplies are C's. D gives
+SIGNOFF PASS, recorded with `--record` (run D13). Its setup misses of run
+D11 (0.237 ns on 19 endpoints) were mended in the routed ECO stage by
+delay cells in front of twelve chosen clock branches, so that the
+registers that the failing paths end at are clocked later (Back end 16, in
+`runs/`). Three of D's project checks still miss (the list below and
+`signoff/pending`). Release 1.3, which adds D, is not complete.
 
 A, B and B1 are those of release 1.1, and give SIGNOFF PASS, pass every
 project check and pass `signoff run --release` (Release 1.1, in `runs/`).
@@ -58,7 +60,9 @@ Run R6 built all five steppings from an empty build folder at commit
 cc13323: the final DEFs of A to C again equal release 1.2's, A to C gave
 SIGNOFF PASS with the figures below, their project checks and the views
 check passed, and D's sign-off figures equal D11's (Back end 15, in
-`runs/`). A `make signoff` of all five steppings as one command from a
+`runs/`). D13 then changed the routed ECO stage's script, so A's and C's
+routed ECO stages ran again (run R7), and their final DEFs equal release
+1.2's. A `make signoff` of all five steppings as one command from a
 clean checkout has not been run yet.
 
 Release 1.2 is complete. `make signoff` on a clean checkout of commit
@@ -70,17 +74,19 @@ same clone (Release 1.2, in `runs/`).
 
 The table gives the targets of the specification against sign-off's figures
 and the project's checks on the final databases (Runs, in `runs/`). D's
-figures come from the database that commit 1b93489 builds, and run R6
-at commit cc13323 gave the same sign-off figures.
+figures come from run D13 (Back end 16), the database that commit c5b2df2
+builds. `make checks-d` on it fails on the three items of D in
+`signoff/pending`, and on nothing else once `flow/insertion_d.tsv` was
+written again from D13's views.
 
-| target | limit | A (run A13) | B (run E2) | B1 (run E3) | C (run G5) | D (run D11) |
+| target | limit | A (run A13) | B (run E2) | B1 (run E3) | C (run G5) | D (run D13) |
 |---|---|---|---|---|---|---|
-| setup WNS, slow corner, both modes | >= 0 at 7.10 ns, 0.21 ns uncertainty | +0.148 ns | +0.137 ns | +0.137 ns | +0.234 ns | -0.237 ns, open |
-| hold WNS, all corners, both modes | >= 0; 40 ps uncertainty for A, 60 ps for B, B1, C and D | +0.056 ns | +0.036 ns | +0.036 ns | +0.019 ns | +0.031 ns |
+| setup WNS, slow corner, both modes | >= 0 at 7.10 ns, 0.21 ns uncertainty | +0.148 ns | +0.137 ns | +0.137 ns | +0.234 ns | +0.041 ns |
+| hold WNS, all corners, both modes | >= 0; 40 ps uncertainty for A, 60 ps for B, B1, C and D | +0.056 ns | +0.036 ns | +0.036 ns | +0.019 ns | +0.026 ns |
 | max transition, core nets and SRAM pins | 1.2 ns for A, 0.8 ns for B, B1, C and D | no pin over | no pin over (worst 0.701 ns) | no pin over (worst 0.775 ns) | no pin over | no pin over |
 | clock-tree slew at every tree pin, both corners | 0.8 ns | 0.395 ns | 0.395 ns | 0.395 ns | 0.290 ns | 0.474 ns |
 | SRAM clock lead | within each macro's derived window, both corners | 9 of 9 macros | 9 of 9 macros | 9 of 9 macros | 9 of 9 macros, lead raised 0.2 ns | 9 of 9 at the slow corner, 6 of 9 at the fast corner, open |
-| static IR drop per rail | 3% | 0.45% VDD, 0.10% VSS | 0.45% VDD, 0.10% VSS | 0.45% VDD, 0.10% VSS | 0.31% VDD, 0.09% VSS | 0.11% worst rail |
+| static IR drop per rail | 3% | 0.45% VDD, 0.10% VSS | 0.45% VDD, 0.10% VSS | 0.45% VDD, 0.10% VSS | 0.31% VDD, 0.09% VSS | 0.12% VDD, 0.10% VSS |
 | DRC and LVS | clean, no waiver | clean | clean | clean | clean | clean |
 | stricter antenna deck | ratio 200, up to 220 stands | 201.2 at most | 201.1 at most | 201.1 at most | 203.2 at most | 237.8, 10 markers over 220, open |
 | hold-buffer share | under 8% of cell area | 0.42% | 0.41% | 0.41% | 0.44% | 1.16% |
@@ -93,7 +99,7 @@ at commit cc13323 gave the same sign-off figures.
 | die | at most 1,824,955 um2 (A to C), 1,642,032 um2 (D) | 2,667.36 x 684.18 um | same | same | same | 2,400.00 x 684.18 um (1,642,032 um2) |
 | starting utilization | 54% for A to C, about 60% for D, within 3 points | 54.0% | 54.0% | 54.0% | 54.0% | 60.1% |
 | final utilization | | 60.1% | 60.8% | 60.8% | 59.2% | 66.8% |
-| power, workload, and its split (tree, flip-flops, SRAMs, other) | 50.0 mW for C and D | 56.55 mW: 18.65, 14.33, 17.28, 6.29 | 56.59 mW: 18.66, 14.32, 17.28, 6.33 | 56.61 mW: 18.67, 14.33, 17.28, 6.33 | 45.53 mW: 7.50, 14.04, 17.29, 6.71 | 47.52 mW: 8.77, 14.07, 17.27, 7.41 |
+| power, workload, and its split (tree, flip-flops, SRAMs, other) | 50.0 mW for C and D | 56.55 mW: 18.65, 14.33, 17.28, 6.29 | 56.59 mW: 18.66, 14.32, 17.28, 6.33 | 56.61 mW: 18.67, 14.33, 17.28, 6.33 | 45.53 mW: 7.50, 14.04, 17.29, 6.71 | 47.58 mW: 8.82, 14.07, 17.27, 7.42 |
 
 What is open:
 
@@ -143,25 +149,33 @@ What is open:
   the SRAM's early clock leaves the branch over 3 ns to give. Leaving the
   move out of the setup repair (trial T1) built no chain but ended 0.27 ns
   worse, so the stages keep the removal by name (Back end 14).
-- D is not signed off, and these items of D stand in `signoff/pending`:
-  setup misses by 0.237 ns on 19 endpoints, from `u_frame_seq.frame_odd`
-  through its fanout tree of about 1,000 pins to the IFFT load's partial
-  sums, whose clock arrives 0.58 ns earlier; at the fast corner 24 SRAM
-  interface registers lead their macro by up to 0.034 ns less than the
-  clock report's window (sign-off's hold passes); the spare reach is
+- These project checks of D miss, and stand in `signoff/pending`: at the
+  fast corner 52 SRAM interface registers (46 of u_context, 5 of
+  u_ifft_buf1, 1 of u_symbol_buffer) lead their macro by up to 0.057 ns
+  less than the clock report's window (sign-off's hold passes at
+  +0.026 ns; D11 had 24 registers, by up to 0.034 ns); the spare reach is
   256.8 um against 225 um at the east end of the row between u_context
-  and u_symbol_buffer; and the stricter antenna deck finds 10 markers over
-  a ratio of 220 (237.8 at most), which were not looked into. The next
-  step for setup is a later clock for the IFFT sum gate's branch, which
-  was not tried (Lacewing-MCTX floorplan, Derivative D, Register skew).
+  and u_symbol_buffer; and the stricter antenna deck finds 10 markers over a ratio of 220
+  (237.8 at most, as in D11), which were not looked into.
+- D's setup passes by 41 ps. The twelve later clock branches were chosen
+  by hand on sign-off's parasitics of runs R6 and D12, since the flow's
+  own extraction carries the nominal capacitance of the extraction rules,
+  while sign-off reads the slow corner with 1.12 times it, so the routed
+  repair sees those paths with about 0.2 to 0.4 ns more slack than
+  sign-off. Another placement or tree of D changes the tree's buffers and
+  what hangs below them: the stage stops on a name that is gone, but an
+  entry whose name survives is not checked again, so `flow/eco_d.mk` must
+  then be chosen again by hand.
 - Release 1.3 is not complete: `make signoff` of all five steppings from a
   clean checkout and `signoff run --release` on them have not been run. A
-  to C were rebuilt in the working tree only (runs R1 to R6).
-- D takes its own insertion delays (latest 2.62 ns slow, 1.19 ns fast,
+  to C were rebuilt in the working tree only (runs R1 to R7).
+- D takes its own insertion delays (latest 2.65 ns slow, 1.20 ns fast,
   against C's 2.09 and 0.94 ns), so the chip re-times with D's views
   (Lacewing-MCTX integration, Derivative D).
 - The hold-buffer share counts the repairs' `hold*` cells by name and
-  leaves out the routed stage's 42 `eco_hold` delay cells of D.
+  leaves out the routed stage's 46 `eco_hold` delay cells of D, and the 12
+  `eco_clock_delay` cells of its later clock branches, which are clock
+  cells.
 - `make ci` also synthesizes B1's RTL and runs C's and D's flows through
   placement with `signoff run --early` on each; `.ci/run` on a clean clone
   of commit 117bf1b, with an empty HOME, passed in 25.8 min.
