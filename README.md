@@ -167,8 +167,12 @@ What is open:
   entry whose name survives is not checked again, so `flow/eco_d.mk` must
   then be chosen again by hand.
 - Release 1.3 is not complete: `make signoff` of all five steppings from a
-  clean checkout and `signoff run --release` on them have not been run. A
-  to C were rebuilt in the working tree only (runs R1 to R7).
+  clean checkout has not been run. A to C were rebuilt in the working tree
+  only (runs R1 to R7). In the working tree, `signoff run --release` passed
+  on A, C and D13 at commit 388c7ce (record 19 of 19 each), and on B and B1
+  at commit 117bf1b, whose databases are unchanged since. The release run
+  leaves out the kit's extra DRC rules at this size; D13's `--record`
+  run ran them and passed.
 - D takes its own insertion delays (latest 2.65 ns slow, 1.20 ns fast,
   against C's 2.09 and 0.94 ns), so the chip re-times with D's views
   (Lacewing-MCTX integration, Derivative D).
@@ -178,7 +182,7 @@ What is open:
   cells.
 - `make ci` also synthesizes B1's RTL and runs C's and D's flows through
   placement with `signoff run --early` on each; `.ci/run` on a clean clone
-  of commit 117bf1b, with an empty HOME, passed in 25.8 min.
+  of commit 388c7ce, with an empty HOME, passed in 26.3 min.
 
 ## Documents
 
