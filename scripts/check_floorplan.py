@@ -148,6 +148,31 @@ def dump_facts(database, out_path):
     facts["rows_in_keep_out"] = sum(1 for row in block.getRows()
                                     if any(overlaps(box(row.getBBox()), zone) for zone in keep_outs))
 
+    # Cells in the strip along each macro's pin edge
+    # The area of every cell but fill within PIN_STRIP of the pin edge, and
+    # the area of the rows there, for a database in which the strips' density
+    # caps were taken off.
+    strip = float(read_settings(os.path.join(ROOT, "flow", "settings.mk"))["PIN_STRIP"])
+
+    def overlap_area(first, second):
+        width = min(first[2], second[2]) - max(first[0], second[0])
+        height = min(first[3], second[3]) - max(first[1], second[1])
+        return width * height if width > 0 and height > 0 else 0.0
+
+    pin_strips = {}
+    for name, macro in macros.items():
+        x0, y0, x1, y1 = macro["box"]
+        zone = [x0, y0 - strip, x1, y0] if macro["pins_face"] == "south" else [x0, y1, x1, y1 + strip]
+        cells = [inst for inst in block.getInsts() if not inst.getMaster().isBlock()
+                 and inst.getMaster().getType() != "CORE_SPACER" and overlaps(box(inst.getBBox()), zone)]
+        pin_strips[name] = {
+            "box": zone,
+            "cells": len(cells),
+            "cell_area": sum(overlap_area(box(inst.getBBox()), zone) for inst in cells),
+            "row_area": sum(overlap_area(box(row.getBBox()), zone) for row in block.getRows()),
+        }
+    facts["pin_strips"] = pin_strips
+
     # Rows by their height in the core
     # The rows are cut under the macros, so a row line is the set of
     # segments at one height.
@@ -493,17 +518,30 @@ def check_plan_a(facts, settings, check):
 
 
 # Density cap along the pin edge of each macro
+# A stepping that sets MACRO_PIN_DIODES takes the caps off at global route,
+# so that its diodes stand beside the macro pins (flow/macro_diodes.tcl). A
+# routed database of such a stepping is held to the cap by the cells that
+# stand in each strip instead.
 def check_strips(facts, settings, names, check):
     macros = facts["macros"]
     limit = float(settings["PIN_STRIP_DENSITY"])
     strips = [blockage for blockage in facts["blockages"] if not blockage["soft"] and blockage["max_density"] > 0]
+    lifted = "MACRO_PIN_DIODES" in settings and bool(facts["signal_wire_layers"])
     for name in names:
         macro = macros[name]
         edge = macro["box"][1] if macro["pins_face"] == "south" else macro["box"][3]
         found = [strip for strip in strips if abs(strip["box"][3 if macro["pins_face"] == "south" else 1] - edge) < 0.5
                  and strip["box"][0] <= macro["box"][0] + 0.5 and strip["box"][2] >= macro["box"][2] - 0.5]
-        check(bool(found) and all(strip["max_density"] <= limit for strip in found),
-              f"{name} pin edge capped at {limit:g}% density")
+        if found or not lifted:
+            check(bool(found) and all(strip["max_density"] <= limit for strip in found),
+                  f"{name} pin edge capped at {limit:g}% density")
+            continue
+        measured = facts.get("pin_strips", {}).get(name)
+        if measured is None or measured["row_area"] <= 0:
+            raise InputError(f"no cell figures for the pin edge strip of {name}")
+        density = 100.0 * measured["cell_area"] / measured["row_area"]
+        check(density <= limit, f"{name} pin edge strip {density:.1f}% full with {measured['cells']} cells "
+              f"(cap {limit:g}%, taken off at global route)")
 
 
 # Signal pins on their planned edges, within their regions and layers

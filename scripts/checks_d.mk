@@ -29,7 +29,10 @@ floorcheck-d-selftest:
 	@echo "selftest: check_floorplan on D with pclk east of u_ifft_buf0"
 	$(D_EXPECT_FAIL) "floorplan check: 2 misses" $(D_CHECKS_OUT)/floorplan_d_bad_pins.log \
 	  $(PYTHON) scripts/check_floorplan.py $(D_FLOOR_CASES)/floorplan_d_bad_pins
-	@echo "selftest: PASS, check_floorplan rejected D's three bad floorplans"
+	@echo "selftest: check_floorplan on D's routed facts with u_pfb_coef's pin edge strip 60% full"
+	$(D_EXPECT_FAIL) "floorplan check: 1 miss" $(D_CHECKS_OUT)/floorplan_d_bad_strips.log \
+	  $(PYTHON) scripts/check_floorplan.py $(D_FLOOR_CASES)/floorplan_d_bad_strips
+	@echo "selftest: PASS, check_floorplan rejected D's four bad floorplans"
 
 # West and east pins of D's abstract against B1's
 # The east pins are measured from each abstract's own east edge, since D's
