@@ -7,10 +7,10 @@ BACKEND_COMMON := constraints/func.sdc flow/settings.mk flow/backend_settings.mk
 	flow/backend_common.tcl $(FLOW_SETTINGS_EXTRA) $(FLOW_STEPPING_INPUTS)
 
 BACKEND_CTS_INPUTS := $(FLOW_OUT)/3_place.odb $(BACKEND_COMMON) flow/cts.tcl $(FLOW_CTS_INPUTS)
-BACKEND_GRT_INPUTS := $(FLOW_OUT)/4_cts.odb $(BACKEND_COMMON) flow/grt.tcl
+BACKEND_GRT_INPUTS := $(FLOW_OUT)/4_cts.odb $(BACKEND_COMMON) flow/grt.tcl flow/macro_diodes.tcl
 BACKEND_ROUTE_INPUTS := $(FLOW_OUT)/5_1_grt.odb $(BACKEND_COMMON) flow/route.tcl
 BACKEND_ECO_INPUTS := $(FLOW_OUT)/5_route.odb $(BACKEND_COMMON) flow/eco_plan.tcl flow/eco.tcl flow/sram_clocks.tcl \
-	flow/slew_repair.tcl flow/clock_sizes.tcl $(FLOW_ECO_SETTINGS)
+	flow/slew_repair.tcl flow/clock_sizes.tcl flow/macro_diodes.tcl $(FLOW_ECO_SETTINGS)
 BACKEND_FINAL_INPUTS := $(FLOW_OUT)/5_2_eco.odb $(BACKEND_COMMON) flow/final.tcl
 BACKEND_GDS_INPUTS := $(FLOW_OUT)/final.odb $(FLOW_OUT)/final.def flow/gds_check.py
 

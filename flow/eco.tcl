@@ -219,6 +219,27 @@ if {[info exists setting(CLOCK_DELAY_CELLS)]} {
     }
 }
 
+# Give chosen cells another size
+# Only a stepping that sets CELL_SWAPS does this. Each entry is an instance,
+# with the database's escapes, the cell that it must be, and the cell that
+# it becomes, joined by colons. The reasons are in the stepping's settings.
+# An instance that the database doesn't hold, or holds as another cell,
+# stops the stage, since a rebuilt earlier stage may give the name to
+# another cell.
+if {[info exists setting(CELL_SWAPS)]} {
+    foreach entry [regexp -all -inline {\S+} $setting(CELL_SWAPS)] {
+        if {![regexp {^(.+):([^:]+):([^:]+)$} $entry -> name from to]} {
+            error "eco: CELL_SWAPS entry $entry is not instance:cell:cell"
+        }
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || [[$inst getMaster] getName] ne $from} {
+            error "eco: CELL_SWAPS names $name as $from, which this database doesn't hold"
+        }
+        $inst swapMaster [[ord::get_db] findMaster $to]
+        puts "eco: $name from $from to $to"
+    }
+}
+
 # Repair setup on the extraction
 # Only a stepping that sets ECO_SETUP_MARGIN repairs setup here. Buffer
 # removal is left out, since it would take routed cells away.
@@ -234,6 +255,27 @@ if {[info exists setting(ECO_SETUP_MARGIN)]} {
 # front of its pin instead, where its own setup slack allows.
 if {[info exists setting(ECO_HOLD_CELL)]} {
     unset_case_analysis [get_ports {scan_en test_mode}]
+    # Named endpoints get their delay cell whatever the extraction reads
+    # Only a stepping that sets HOLD_CELL_PINS names them, each as
+    # instance/pin with the database's escapes, where sign-off found hold
+    # short after this stage's routing. Their reasons are in the stepping's
+    # settings. A pin that the database doesn't hold stops the stage.
+    if {[info exists setting(HOLD_CELL_PINS)]} {
+        foreach name [regexp -all -inline {\S+} $setting(HOLD_CELL_PINS)] {
+            if {![regexp {^(.+)/([^/]+)$} $name -> inst_name pin_name]
+                || [$block findInst $inst_name] eq "NULL"
+                || [[$block findInst $inst_name] findITerm $pin_name] eq "NULL"} {
+                error "eco: HOLD_CELL_PINS names $name, which this database doesn't hold"
+            }
+            set iterm [[$block findInst $inst_name] findITerm $pin_name]
+            lassign [$iterm getAvgXY] -> x y
+            insert_buffer -buffer_cell $setting(ECO_HOLD_CELL) -net [[$iterm getNet] getName] \
+                -load_pins [list [sta::find_pin $name]] \
+                -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+                -buffer_name eco_hold -net_name eco_hold_net
+            puts "eco: $setting(ECO_HOLD_CELL) in front of $name"
+        }
+    }
     for {set round 1} {$round <= 4} {incr round} {
         set endpoints {}
         foreach corner $flow_corners {
@@ -282,6 +324,13 @@ foreach inst [$block getInsts] {
 detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
+}
+
+# Diodes beside the macros' edges for the pins that this stage's edits left
+# without one (flow/macro_diodes.tcl)
+if {[info exists setting(MACRO_PIN_DIODES)]} {
+    source $project/flow/macro_diodes.tcl
+    report_macro_diodes eco [add_macro_diodes eco_macro_diode $setting(MACRO_DIODE_REACH)]
 }
 
 # Take the wires off every net whose pins were added, resized or moved

@@ -38,5 +38,42 @@
 # With the last six inserted into D12's database, sign-off's parasitics read
 # setup +0.040 ns and hold +0.025 ns (fast corner), before this stage's own
 # setup and hold repair.
+# From sign-off of run D16, whose global-route stage put diodes at the
+# macros' edges, which missed setup by 0.091 ns on 6 endpoints:
+# - the IFFT write data wdata[43] and wdata[41] and the first-bin registers
+#   first_bin[9] and [11], from u_ifft.total_step[1] through the delay cell
+#   hold12014 (sg13g2_dlygate4sd3_1, 0.88 ns at the slow corner), whose
+#   worst hold slack at the fast corner was 0.49 ns; with it swapped for a
+#   sg13g2_dlygate4sd1_1 (CELL_SWAPS below) 0.32 ns are left, and the same
+#   endpoints still missed, by up to 0.083 ns, from u_frame_seq.frame_odd.
+#   The write-data leaf of wdata[43] takes a sg13g2_dlygate4sd1_1 in place
+#   of its sg13g2_buf_2 and wdata[43] a sg13g2_buf_2 of its own (its hold
+#   0.153 ns at D, 0.238 ns at SCD), the leaf of wdata[41] a
+#   sg13g2_dlygate4sd1_1 (hold below it 0.102 ns, setup from it 5.0 ns),
+#   and the first-bin gate a sg13g2_buf_2 (hold below it 0.148 ns, setup
+#   from it 4.53 ns).
+# - partial_q_sum[10] (-0.036 ns) and partial_q_carry[11] (+0.023 ns), from
+#   frame_odd, behind two leaves of the sum gate's east branch, with at least
+#   2.97 ns of setup from and 0.52 ns of hold below them, a
+#   sg13g2_dlygate4sd1_1 each.
+# - the engine's im_sum[12] (-0.006 ns) and re_sum[19] (+0.032 ns), behind
+#   two engine leaves with at least 2.7 and 3.3 ns of setup from and 0.24 and
+#   0.15 ns of hold below them: a sg13g2_dlygate4sd1_1 and a sg13g2_buf_2.
+# With these inserted into D16's database, sign-off's parasitics read setup
+# +0.031 ns (u_ifft.diff_q[16], from u_ifft.stage[0], whose leaf has only
+# 0.083 ns of setup from it) and hold +0.005 ns (u_ifft.wdata[18] at SCD, as
+# in D16), before this stage's own setup and hold repair.
 # The flow reads a setting from one line.
-export CLOCK_DELAY_CELLS = clkbuf_1_1_0_u_ifft.sum_clk/A:sg13g2_dlygate4sd2_1 clkbuf_leaf_17_u_ifft.engine_clk/A:sg13g2_dlygate4sd1_1 clkbuf_leaf_26_u_ifft.engine_clk/A:sg13g2_dlygate4sd1_1 clkbuf_leaf_34_u_ifft.engine_clk/A:sg13g2_dlygate4sd1_1 clkbuf_leaf_8_u_ifft.engine_clk/A:sg13g2_dlygate4sd1_1 clkbuf_leaf_93_clk_regs/A:sg13g2_dlygate4sd1_1 clkbuf_leaf_25_u_ifft.engine_clk/A:sg13g2_dlygate4sd1_1 clkbuf_4_6__f_u_ifft.u_wdata_gate.gclk/A:sg13g2_buf_2 clkbuf_4_3__f_u_ifft.u_wdata_gate.gclk/A:sg13g2_buf_2 u_sample_file.g_entry\[15\].u_gate.u_cell/CLK:sg13g2_buf_2 u_sample_file.g_entry\[31\].u_gate.u_cell/CLK:sg13g2_buf_2 u_remap.g_map\[20\].u_gate.u_cell/CLK:sg13g2_buf_2
+export CLOCK_DELAY_CELLS = clkbuf_1_1_0_u_ifft.sum_clk/A:sg13g2_dlygate4sd2_1 clkbuf_leaf_17_u_ifft.engine_clk/A:sg13g2_dlygate4sd1_1 clkbuf_leaf_26_u_ifft.engine_clk/A:sg13g2_dlygate4sd1_1 clkbuf_leaf_34_u_ifft.engine_clk/A:sg13g2_dlygate4sd1_1 clkbuf_leaf_8_u_ifft.engine_clk/A:sg13g2_dlygate4sd1_1 clkbuf_leaf_93_clk_regs/A:sg13g2_dlygate4sd1_1 clkbuf_leaf_25_u_ifft.engine_clk/A:sg13g2_dlygate4sd1_1 clkbuf_4_6__f_u_ifft.u_wdata_gate.gclk/A:sg13g2_buf_2 clkbuf_4_3__f_u_ifft.u_wdata_gate.gclk/A:sg13g2_dlygate4sd1_1 u_sample_file.g_entry\[15\].u_gate.u_cell/CLK:sg13g2_buf_2 u_sample_file.g_entry\[31\].u_gate.u_cell/CLK:sg13g2_buf_2 u_remap.g_map\[20\].u_gate.u_cell/CLK:sg13g2_buf_2 clkbuf_5_29_0_u_ifft.sum_clk/A:sg13g2_dlygate4sd1_1 clkbuf_5_21_0_u_ifft.sum_clk/A:sg13g2_dlygate4sd1_1 clkbuf_leaf_38_u_ifft.engine_clk/A:sg13g2_dlygate4sd1_1 clkbuf_leaf_16_u_ifft.engine_clk/A:sg13g2_buf_2 u_ifft.u_first_gate.u_cell/CLK:sg13g2_buf_2 clkbuf_4_7__f_u_ifft.u_wdata_gate.gclk/A:sg13g2_dlygate4sd1_1 u_ifft.wdata\[43\]$_SDFF_PN0_/CLK:sg13g2_buf_2
+
+# Cells of other sizes, each as instance:cell now:cell to become, with the
+# reason above (hold12014).
+export CELL_SWAPS = hold12014:sg13g2_dlygate4sd3_1:sg13g2_dlygate4sd1_1
+
+# Endpoints that get a hold delay cell whatever the extraction reads
+# In run D17 sign-off read -0.0003 ns of hold at the fast corner on
+# u_ifft.wdata[18]'s scan input from u_ifft.u_ifft_buf1.rdata[16], through a
+# buffer that this stage's slew repair had put on that wire (the flow's own
+# extraction of the final database read -0.015 ns). Setup at that pin has
+# over 5 ns to spare.
+export HOLD_CELL_PINS = u_ifft.wdata\[18\]$_SDFF_PN0_/SCD

@@ -30,6 +30,14 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin $setting(HOLD_MARGIN)
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
+
+# Diodes beside the macros' edges, before their nets are routed
+# (flow/macro_diodes.tcl)
+if {[info exists setting(MACRO_PIN_DIODES)]} {
+    source $project/flow/macro_diodes.tcl
+    puts "grt: [lift_pin_strips] pin edge strips taken off"
+    report_macro_diodes grt [add_macro_diodes grt_macro_diode $setting(MACRO_DIODE_REACH)]
+}
 if {[catch {global_route -end_incremental -congestion_report_file $flow_out/reports/5_grt_repair_congestion.rpt} \
         message]} {
     # Route every net again where the incremental route leaves overflow

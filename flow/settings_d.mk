@@ -53,3 +53,15 @@ export ECO_HOLD_CELL = sg13g2_dlygate4sd1_1
 # A macro clock head is grown on the extraction until its branch sees at
 # most this slew at the slow corner, under the 0.8 ns limit.
 export SRAM_HEAD_SLEW = 0.6
+
+# Diodes at the macros' edges
+# The kit's antenna deck, run on the merged layout with a driver or diode
+# counted only from the metal that joins it (make antenna-strict), finds
+# gates inside the SRAMs over the ratio limit, which the flow's antenna
+# check can't see (flow/macro_diodes.tcl). The global-route stage puts a
+# diode beside each macro input and each gate that a macro output drives,
+# and the routed ECO stage adds one wherever its edits left such a pin
+# without a diode within MACRO_DIODE_REACH um. Legalized beside their pins
+# with the pin strips taken off, the diodes stand within about 15 um.
+export MACRO_PIN_DIODES = 1
+export MACRO_DIODE_REACH = 20
