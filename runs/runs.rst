@@ -202,6 +202,13 @@ R6   all five rebuilt at cc13323 from an empty build  sign-off, OPEN     -0.237 
 D12  R6 with six later clock branches at the ECO      sign-off, FAIL     -0.021 ns    -0.02 ns     +0.025 ns    0         47.54 mW
 D13  D12 with six more, twelve in all                 sign-off, PASS     +0.041 ns    0            +0.026 ns    0         47.58 mW
 R7   A and C routed ECO again with the new step       gds                same DEFs    --           --           --        --
+R8   A and D rebuilt at ee35901 from an empty build   gds                same DEFs    --           --           --        --
+D14  diodes at the macro edges in the routed ECO      sign-off, FAIL     -0.0003 ns   -0.0003 ns   +0.025 ns    0         --
+D15  D14 with the pin strips off during the ECO       sign-off, FAIL     -0.091 ns    -0.095 ns    +0.007 ns    0         --
+D16  diodes before global routing, strips off         sign-off, FAIL     -0.091 ns    -0.255 ns    +0.005 ns    0         47.57 mW
+D17  D16 with later clock branches and a cell swap    sign-off, FAIL     +0.034 ns    0            -0.0003 ns   0         --
+D18  D17 with a hold cell at wdata[18]'s scan input   sign-off, PASS     +0.021 ns    0            +0.010 ns    0         DPOWER
+R9   A and C rebuilt with the diode and swap steps    gds                same DEFs    --           --           --        --
 ===  ===============================================  =================  ===========  ===========  ===========  ========  ===========
 
 D6 failed sign-off on setup (35 endpoints), hold (13 endpoints) and the
@@ -231,6 +238,18 @@ ECO stage (Back end 16, ``backend_16_d_clock_delays.rst``). D13 gave
 SIGNOFF PASS and is D's record in ``signoff.csv``. R7 ran A's and C's routed
 ECO stages again after that stage's script changed; both final DEFs equal
 release 1.2's.
+
+R8 rebuilt A and D from an empty build folder on a replaced machine: A's
+final DEF equals release 1.2's and D's equals D13's. D14 to D18 put an
+antenna diode beside each SRAM input and each gate that an SRAM output
+drives (Back end 17, ``backend_17_d_macro_diodes.rst``): D14 and D15 in the
+routed ECO stage, D16 to D18 in the global-route stage, with the pin edge
+strips taken off. D14 and D15 failed electrical checks and setup (D15 also
+the placement check), D16 setup, D17 hold by 0.3 ps; their sign-off runs
+were stopped after those results, but D16's, which ran in full. D18 gave
+SIGNOFF PASS and is D's record in ``signoff.csv``. R9 ran A's and C's
+global-route and routed ECO stages again with the new steps (C from its
+tree stage, after a stopped run); their final DEFs equal release 1.2's.
 
 D8 failed sign-off on setup (62 endpoints, behind a 0.84 ns hold cell) and
 on the slew of u_symbol_buffer's clock branch (0.954 ns), and passed every

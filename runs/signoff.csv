@@ -71,16 +71,16 @@ lacewing_mctx-d,bench_active_carriers,16
 lacewing_mctx-d,bench_cycles,37352
 lacewing_mctx-d,bench_sample_interval_max_cycles,11
 lacewing_mctx-d,bench_sample_interval_min_cycles,11
-lacewing_mctx-d,cell_area_um2,604622
+lacewing_mctx-d,cell_area_um2,616827
 lacewing_mctx-d,core_area_um2,1.57426e+06
 lacewing_mctx-d,die_area_um2,1.64203e+06
 lacewing_mctx-d,excepted_endpoints,332
 lacewing_mctx-d,exceptions,24
-lacewing_mctx-d,hold_slack_ns,0.026196
+lacewing_mctx-d,hold_slack_ns,0.009955
 lacewing_mctx-d,max_delays_ns,67.1
 lacewing_mctx-d,period_ns,7.1
-lacewing_mctx-d,power_mw,47.5751
-lacewing_mctx-d,setup_slack_ns,0.0407
+lacewing_mctx-d,power_mw,47.5931
+lacewing_mctx-d,setup_slack_ns,0.020859
 lacewing_mctx-d,synth_cells,34713
 lacewing_mctx-d,timed_endpoints,17353
-lacewing_mctx-d,wire_length_um,2.23722e+06
+lacewing_mctx-d,wire_length_um,2.23738e+06
