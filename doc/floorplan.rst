@@ -123,11 +123,18 @@ the pins. Soft placement blockages fill the channels between neighbours in a
 row, from the core edge to the pin edge, so that global placement doesn't
 pack loose logic into them. Repair buffers may still go there.
 
-Along every pin edge a strip of ``PIN_STRIP`` (20 um) is capped at 50%
-density (``PIN_STRIP_DENSITY``). The capture register of each read must sit
-within about 50 um of its pin, because the slow-corner clock-to-output of 5.2
-to 5.3 ns leaves little of the 7.10 ns period for wire, and these strips
-leave room for those registers, for hold buffers and for pin access.
+Along every pin edge a strip of ``PIN_STRIP`` (20 um) is laid as a
+placement blockage with a density cap of 50% (``PIN_STRIP_DENSITY``). The
+capture register of each read must sit within about 50 um of its pin,
+because the slow-corner clock-to-output of 5.2 to 5.3 ns leaves little of
+the 7.10 ns period for wire. The legalizer keeps every cell out of a
+blockage whatever its density cap, so the strips hold no cell once placed:
+the final databases of A and C and the routed database of D13's flow,
+counted cell by cell, have none there, and the capture registers, tie
+cells and hold buffers stand in the rows just beyond the strips, 27 um and
+more from the pins. The empty strips leave the pins' wiring room. D's
+global-route stage takes the strips off and puts its antenna diodes there
+(Derivative D, Diodes at the macros' edges).
 
 Pins
 ----
@@ -1073,6 +1080,8 @@ the figures of each choice; Back end 16 in ``runs/``). At the slow corner
 in D13 the sum gate's registers are clocked at 2.294 to 2.557 ns and the
 register latency spans 2.215 to 3.052 ns (skew 0.837 ns), and the worst
 setup path is ``u_ifft.total_step[1]`` to ``wdata[41]`` at +0.041 ns.
+D18, with the diodes of Diodes at the macros' edges, has seven more such
+cells and a larger one on a write-data leaf (Back end 17).
 
 Before and after
 ~~~~~~~~~~~~~~~~
@@ -1113,8 +1122,40 @@ spans 2.215 to 3.052 ns at the slow corner and 0.947 to 1.335 ns at the
 fast one (skew 0.837 and 0.388 ns), and the latest insertion delay of its
 views is 2.646 and 1.197 ns.
 
+Diodes at the macros' edges
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+OpenROAD's antenna check and sign-off's see neither the metal nor the gates
+inside an SRAM, whose own wire behind an input pin takes up to 41% of the
+technology's ratio limit, and in the merged layout a driver or a diode
+protects a gate only from the metal layer that joins them upward. On D13's
+layout the kit's deck with that rule (``make antenna-strict``) found 10
+markers over a ratio of 220 on gates inside the SRAMs, 237.8 at most.
+
+D's global-route stage therefore takes the pin edge strips off (Keep-outs
+and density) and puts an sg13g2_antennanp below or above each SRAM input,
+outside the halo, and one on each gate that an SRAM output drives, after
+the stage's repair and before its incremental route, and legalizes them
+alone (``flow/macro_diodes.tcl``, ``MACRO_PIN_DIODES`` in
+``flow/settings_d.mk``). In run D18 the 1,758 input diodes stand within
+14.3 um of their pins and the 365 load diodes within 15.1 um; the routed
+ECO stage added two at u_pfb_bank0's clock input and 26 at the macro output
+buffers that it inserted, where its own edits left a pin without a diode
+within 20 um. The strips now hold the diodes, a few other cells and fill,
+with cells on 15.9 to 19.0% of their row area (D18); the floorplan check
+holds a routed database of D to the 50% cap by that area. The stricter deck finds no marker on D18.
+
+The diodes moved D's timing, and D18's routed ECO stage re-closed it on
+sign-off's parasitics with 19 later clock branches in all, a smaller delay
+cell on ``u_ifft.total_step[1]``'s output (``hold12014``) and a hold cell at
+one scan input (``flow/eco_d.mk``; Back end 17 in ``runs/``). D18's
+sign-off reads setup +0.021 ns (``u_ifft.stage[0]`` to ``diff_q[16]``) and
+hold +0.010 ns at 60 ps, 616,827 um2 of cells, 2,237.4 mm of wire and
+47.59 mW (tree 8.83, flip-flops 14.06, SRAMs 17.28, other 7.43 mW); the
+latest insertion delay of its views is 2.892 and 1.301 ns.
+
 Pictures of D are ``runs/placed_d.png``, ``runs/routed_d.png`` and
-``runs/clock_d.png`` (``make plot-d``).
+``runs/clock_d.png`` (``make plot-d``; the last two from D18).
 
 Checks
 ------
@@ -1127,4 +1168,10 @@ and again with the placed design. ``scripts/check_floorplan.py`` reads the
 placed database and holds it to this document: starting utilization,
 outline, macro rows and orientations, channels, keep-outs, pin edges, chains
 and routing layers. ``tests/cases/floorplan_bad`` is a case that it must
-reject.
+reject. For D it reads the routed database too (``make checks-d``); there,
+with the pin edge strips taken off at global route, it holds each strip to
+the 50% cap by the area of the cells that stand in it, and
+``tests/cases/floorplan_d_bad_strips`` (D16's facts with u_pfb_coef's
+strip at 60%) is a case that it must reject. D's other bad cases are
+``floorplan_d_bad``, ``floorplan_d_bad_utilization`` and
+``floorplan_d_bad_pins`` (``make floorcheck-d-selftest``).

@@ -207,8 +207,8 @@ Derivative D
 
 Derivative D is stepping C's design for a slot of 2,400.00 x 684.18 um, the
 same height and 267.36 um shorter, for a chip that has 10% less area for
-each instance (Lacewing-MCTX floorplan, Derivative D). It is run D13 (Back
-ends 14 and 16, in ``runs/``). Its function, registers, testbench (B1's),
+each instance (Lacewing-MCTX floorplan, Derivative D). It is run D18 (Back
+ends 14, 16 and 17, in ``runs/``). Its function, registers, testbench (B1's),
 constraints (C's, with B's hold uncertainty and transition limit) and
 supplies are C's. The final database is ``build/flow/d/final.odb``, made
 by ``make gds-d`` with ``flow/settings_d.mk``, its views are in
@@ -244,17 +244,20 @@ pins                                count   x in B1 and C (um)               x i
 against it (``make pin-file-check-d``) and, for the west and east pins,
 against B1's (``make pin-compare-d``).
 
-D gives SIGNOFF PASS in run D13, with setup +0.041 ns at the slow corner
-and hold +0.026 ns at 60 ps of uncertainty. Its routed ECO stage clocks
-twelve chosen branches of the tree later with delay cells, which the views
-include. Three of D's project checks still miss (the clock report's lead
-windows of u_context, u_ifft_buf1 and u_symbol_buffer at the fast corner,
-the spare reach at one row end and the stricter antenna deck; open items
-of the README), and release 1.3, which adds D, is not complete.
+D gives SIGNOFF PASS in run D18, with setup +0.021 ns at the slow corner
+and hold +0.010 ns at 60 ps of uncertainty. Each SRAM input and each gate
+that an SRAM output drives has an antenna diode beside it, and the kit's
+antenna deck with a diode counted only from the metal that joins it finds
+no marker. Its routed ECO stage clocks 19 chosen branches of the tree
+later with delay cells, which the views include. Two of D's project checks
+still miss (the clock report's lead windows at the fast corner and the
+spare reach at one row end; open items of the README), and release 1.3,
+which adds D, is not complete.
 
 D's clock insertion delays are its own. Its register tree reaches further
-from ``clk``, which now stands at the east end of the south gap, and the
-latest core_clk register arrives 0.56 ns later than in C at the slow corner.
+from ``clk``, which now stands at the east end of the south gap, the
+routed ECO stage clocks some branches later, and the latest core_clk
+register arrives 0.80 ns later than in C at the slow corner.
 Bring ``clk`` early by D's latest insertion delay below, and take the input
 hold values from D's timing models. ``flow/insertion_d.tsv`` holds these
 figures, written from D's views by ``make insertion-figures-d``, and ``make
@@ -263,30 +266,30 @@ insertion-compare-d`` holds the views to them.
 =========  ======  ==================  ==================  ==================  ==================
 clock      pin     earliest, slow      latest, slow        earliest, fast      latest, fast
 =========  ======  ==================  ==================  ==================  ==================
-core_clk   clk     0.87 ns             2.65 ns             0.39 ns             1.20 ns
-apb_clk    pclk    0.45 ns             0.50 ns             0.21 ns             0.23 ns
+core_clk   clk     0.89 ns             2.89 ns             0.41 ns             1.30 ns
+apb_clk    pclk    0.45 ns             0.49 ns             0.21 ns             0.23 ns
 =========  ======  ==================  ==================  ==================  ==================
 
 The largest value in the hold_rising tables of D's core_clk inputs is
-1.55 ns at the slow corner and 0.69 ns at the fast corner, both at
-``scan_in[3]``, read from the views of run D13 (1.30 and 0.60 ns in C's
-views by the same reading, as in Release 1.2 above), and no apb_clk input needs hold above
-zero. They are met when the chip brings ``clk`` early by D's latest
+1.50 ns at the slow corner and 0.67 ns at the fast corner, both at
+``scan_in[7]``, read from the views of run D18 (1.30 and 0.60 ns in C's
+views by the same reading, as in Release 1.2 above), and no apb_clk input
+needs hold above zero. They are met when the chip brings ``clk`` early by D's latest
 insertion delay.
 
-D draws 47.58 mW on the workload run (sign-off of D13), 2.05 mW more than
+D draws 47.59 mW on the workload run (sign-off of D18), 2.06 mW more than
 C, under the goal of 50.0 mW. The longer tree of the shorter outline takes
 most of it. Sign-off's power of each instance splits as follows (``make
 power-split``):
 
 =================================  ==================  ==================
-group                              C (G5)              D (D13)
+group                              C (G5)              D (D18)
 =================================  ==================  ==================
-clock tree, with its 71 gates      7.50 mW             8.82 mW
-flip-flops                         14.04 mW            14.07 mW
-SRAMs                              17.29 mW            17.27 mW
-other logic                        6.71 mW             7.42 mW
-total                              45.53 mW            47.58 mW
+clock tree, with its 71 gates      7.50 mW             8.83 mW
+flip-flops                         14.04 mW            14.06 mW
+SRAMs                              17.29 mW            17.28 mW
+other logic                        6.71 mW             7.43 mW
+total                              45.53 mW            47.59 mW
 =================================  ==================  ==================
 
 Views

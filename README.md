@@ -29,15 +29,19 @@ the chip re-times its clock with C's views (Lacewing-MCTX integration,
 Release 1.2).
 
 Derivative D is C's design in a slot of 2,400.00 x 684.18 um, 10% less die
-area, for the next chip (Lacewing-MCTX floorplan, Derivative D; run D13).
+area, for the next chip (Lacewing-MCTX floorplan, Derivative D; run D18).
 Its outline, macro plan, pins, spare grid and feed points are its own, and
 its function, testbench, constraints and supplies are C's. D gives
-SIGNOFF PASS, recorded with `--record` (run D13). Its setup misses of run
-D11 (0.237 ns on 19 endpoints) were mended in the routed ECO stage by
-delay cells in front of twelve chosen clock branches, so that the
-registers that the failing paths end at are clocked later (Back end 16, in
-`runs/`). Three of D's project checks still miss (the list below and
-`signoff/pending`). Release 1.3, which adds D, is not complete.
+SIGNOFF PASS, recorded with `--record` (run D18). Its global-route stage
+puts an antenna diode beside each SRAM input and each gate that an SRAM
+output drives, so that the kit's antenna deck, with a diode or driver
+counted only from the metal that joins it, finds no marker (Back end 17,
+in `runs/`). Its setup misses were mended in the routed ECO stage by delay
+cells in front of 19 chosen clock branches, a smaller delay cell on one
+register output and a hold cell at one scan input, chosen on sign-off's
+parasitics (Back ends 16 and 17). Two of D's project checks still miss
+(the list below and `signoff/pending`). Release 1.3, which adds D, is not
+complete.
 
 A, B and B1 are those of release 1.1, and give SIGNOFF PASS, pass every
 project check and pass `signoff run --release` (Release 1.1, in `runs/`).
@@ -62,7 +66,9 @@ SIGNOFF PASS with the figures below, their project checks and the views
 check passed, and D's sign-off figures equal D11's (Back end 15, in
 `runs/`). D13 then changed the routed ECO stage's script, so A's and C's
 routed ECO stages ran again (run R7), and their final DEFs equal release
-1.2's. A `make signoff` of all five steppings as one command from a
+1.2's. D18 changed the global-route and routed ECO stages' scripts, so
+A's and C's stages from global route on ran again (run R9, C from its
+tree stage), and their final DEFs equal release 1.2's. A `make signoff` of all five steppings as one command from a
 clean checkout has not been run yet.
 
 Release 1.2 is complete. `make signoff` on a clean checkout of commit
@@ -74,22 +80,22 @@ same clone (Release 1.2, in `runs/`).
 
 The table gives the targets of the specification against sign-off's figures
 and the project's checks on the final databases (Runs, in `runs/`). D's
-figures come from run D13 (Back end 16), the database that commit c5b2df2
-builds. `make checks-d` on it fails on the three items of D in
+figures come from run D18 (Back end 17), the database that commit 396b621
+builds. `make checks-d` on it fails on the two items of D in
 `signoff/pending`, and on nothing else once `flow/insertion_d.tsv` was
-written again from D13's views.
+written again from D18's views.
 
-| target | limit | A (run A13) | B (run E2) | B1 (run E3) | C (run G5) | D (run D13) |
+| target | limit | A (run A13) | B (run E2) | B1 (run E3) | C (run G5) | D (run D18) |
 |---|---|---|---|---|---|---|
-| setup WNS, slow corner, both modes | >= 0 at 7.10 ns, 0.21 ns uncertainty | +0.148 ns | +0.137 ns | +0.137 ns | +0.234 ns | +0.041 ns |
-| hold WNS, all corners, both modes | >= 0; 40 ps uncertainty for A, 60 ps for B, B1, C and D | +0.056 ns | +0.036 ns | +0.036 ns | +0.019 ns | +0.026 ns |
+| setup WNS, slow corner, both modes | >= 0 at 7.10 ns, 0.21 ns uncertainty | +0.148 ns | +0.137 ns | +0.137 ns | +0.234 ns | +0.021 ns |
+| hold WNS, all corners, both modes | >= 0; 40 ps uncertainty for A, 60 ps for B, B1, C and D | +0.056 ns | +0.036 ns | +0.036 ns | +0.019 ns | +0.010 ns |
 | max transition, core nets and SRAM pins | 1.2 ns for A, 0.8 ns for B, B1, C and D | no pin over | no pin over (worst 0.701 ns) | no pin over (worst 0.775 ns) | no pin over | no pin over |
-| clock-tree slew at every tree pin, both corners | 0.8 ns | 0.395 ns | 0.395 ns | 0.395 ns | 0.290 ns | 0.474 ns |
+| clock-tree slew at every tree pin, both corners | 0.8 ns | 0.395 ns | 0.395 ns | 0.395 ns | 0.290 ns | 0.498 ns |
 | SRAM clock lead | within each macro's derived window, both corners | 9 of 9 macros | 9 of 9 macros | 9 of 9 macros | 9 of 9 macros, lead raised 0.2 ns | 9 of 9 at the slow corner, 6 of 9 at the fast corner, open |
-| static IR drop per rail | 3% | 0.45% VDD, 0.10% VSS | 0.45% VDD, 0.10% VSS | 0.45% VDD, 0.10% VSS | 0.31% VDD, 0.09% VSS | 0.12% VDD, 0.10% VSS |
+| static IR drop per rail | 3% | 0.45% VDD, 0.10% VSS | 0.45% VDD, 0.10% VSS | 0.45% VDD, 0.10% VSS | 0.31% VDD, 0.09% VSS | 0.11% VDD, 0.10% VSS |
 | DRC and LVS | clean, no waiver | clean | clean | clean | clean | clean |
-| stricter antenna deck | ratio 200, up to 220 stands | 201.2 at most | 201.1 at most | 201.1 at most | 203.2 at most | 237.8, 10 markers over 220, open |
-| hold-buffer share | under 8% of cell area | 0.42% | 0.41% | 0.41% | 0.44% | 1.16% |
+| stricter antenna deck | ratio 200, up to 220 stands | 201.2 at most | 201.1 at most | 201.1 at most | 203.2 at most | no marker |
+| hold-buffer share | under 8% of cell area | 0.42% | 0.41% | 0.41% | 0.44% | 1.15% |
 | ECO change | at most 3% added or resized, no move over 10 um | | 2.56% with 880 spares, no cell of A moved | none added, removed or moved; 16 spares rewired, 49 nets rerouted, +3,213 um of wire | not an ECO | not an ECO |
 | equivalence with the synthesized netlist | proved | proved | proved against A's (3788 registers) | proved against the patched RTL's (3790 registers) | proved against B1's synthesis (3790 registers) | proved against B1's synthesis (3790 registers) |
 | scan | every flop in a chain | 3788 flops in 9 chains | same, 55 spare flops outside | 3790 flops in 9 chains, 53 spare flops outside | 3790 flops in 9 chains, 55 spare flops outside | 3790 flops in 9 chains, 47 spare flops outside |
@@ -98,8 +104,8 @@ written again from D13's views.
 | spare reach | every logic cell near a spare of each kind | | 207.1 um at most (limit 225 um) | | 198.8 um at most | 256.8 um at most, open |
 | die | at most 1,824,955 um2 (A to C), 1,642,032 um2 (D) | 2,667.36 x 684.18 um | same | same | same | 2,400.00 x 684.18 um (1,642,032 um2) |
 | starting utilization | 54% for A to C, about 60% for D, within 3 points | 54.0% | 54.0% | 54.0% | 54.0% | 60.1% |
-| final utilization | | 60.1% | 60.8% | 60.8% | 59.2% | 66.8% |
-| power, workload, and its split (tree, flip-flops, SRAMs, other) | 50.0 mW for C and D | 56.55 mW: 18.65, 14.33, 17.28, 6.29 | 56.59 mW: 18.66, 14.32, 17.28, 6.33 | 56.61 mW: 18.67, 14.33, 17.28, 6.33 | 45.53 mW: 7.50, 14.04, 17.29, 6.71 | 47.58 mW: 8.82, 14.07, 17.27, 7.42 |
+| final utilization | | 60.1% | 60.8% | 60.8% | 59.2% | 66.9% |
+| power, workload, and its split (tree, flip-flops, SRAMs, other) | 50.0 mW for C and D | 56.55 mW: 18.65, 14.33, 17.28, 6.29 | 56.59 mW: 18.66, 14.32, 17.28, 6.33 | 56.61 mW: 18.67, 14.33, 17.28, 6.33 | 45.53 mW: 7.50, 14.04, 17.29, 6.71 | 47.59 mW: 8.83, 14.06, 17.28, 7.43 |
 
 What is open:
 
@@ -150,39 +156,58 @@ What is open:
   move out of the setup repair (trial T1) built no chain but ended 0.27 ns
   worse, so the stages keep the removal by name (Back end 14).
 - These project checks of D miss, and stand in `signoff/pending`: at the
-  fast corner 52 SRAM interface registers (46 of u_context, 5 of
-  u_ifft_buf1, 1 of u_symbol_buffer) lead their macro by up to 0.057 ns
+  fast corner 104 SRAM interface registers (78 of u_context, 25 of
+  u_ifft_buf1, 1 of u_symbol_buffer) lead their macro by up to 0.076 ns
   less than the clock report's window (sign-off's hold passes at
-  +0.026 ns; D11 had 24 registers, by up to 0.034 ns); the spare reach is
-  256.8 um against 225 um at the east end of the row between u_context
-  and u_symbol_buffer; and the stricter antenna deck finds 10 markers over a ratio of 220
-  (237.8 at most, as in D11), which were not looked into.
-- D's setup passes by 41 ps. The twelve later clock branches were chosen
-  by hand on sign-off's parasitics of runs R6 and D12, since the flow's
-  own extraction carries the nominal capacitance of the extraction rules,
-  while sign-off reads the slow corner with 1.12 times it, so the routed
-  repair sees those paths with about 0.2 to 0.4 ns more slack than
-  sign-off. Another placement or tree of D changes the tree's buffers and
-  what hangs below them: the stage stops on a name that is gone, but an
+  +0.010 ns; D13 had 52 registers, by up to 0.057 ns, before the diodes
+  went on the SRAM pins); and the spare reach is 256.8 um against 225 um
+  at the east end of the row between u_context and u_symbol_buffer.
+- D's setup passes by 21 ps and its hold by 10 ps, and its worst clock-pin
+  slew at the typical corner is 148.2 ps against sign-off's 150 ps
+  (registers of the sum and engine gates' trees whose leaf nets grew when
+  the routed ECO stage legalized a resized register up to 84.5 um from its
+  place). The 19 later clock branches, the cell swap and the named hold
+  cell were chosen by hand on sign-off's parasitics of runs R6, D12 and
+  D16, since the flow's own extraction carries the nominal capacitance of
+  the extraction rules, while sign-off reads the slow corner with 1.12
+  times it, so the routed repair sees those paths with about 0.2 to 0.4 ns
+  more slack than sign-off. Another placement, tree or global route of D
+  changes the tree's buffers and what hangs below them: the stage stops on
+  a name that is gone or a swapped cell that is another cell, but a clock
   entry whose name survives is not checked again, so `flow/eco_d.mk` must
   then be chosen again by hand.
+- The pin edge strips of every stepping (20 um along each macro's pin
+  edge, laid as placement blockages with a 50% density cap) hold no cell,
+  because the legalizer keeps every cell out of a blockage whatever its
+  cap; counted in A's and C's final databases and D13's routed one.
+  The interface registers stand beyond them. The comment in
+  `flow/macros_a.tcl` and `flow/macros_d.tcl` that interface registers and
+  hold buffers share the strips is not true and was left as it is, since
+  changing those scripts rebuilds every stepping;
+  the floorplan notes say what the strips do (Lacewing-MCTX floorplan,
+  Keep-outs and density). D takes them off at global route for its diodes.
+- D's diodes stand in the pin edge strips and at the gates that the SRAM
+  outputs drive. The stricter antenna deck finds no marker on D18, but A,
+  B, B1 and C, which have no such diodes, keep their markers of up to
+  203.2 (under the 220 that may stand) and were not changed.
 - Release 1.3 is not complete: `make signoff` of all five steppings from a
   clean checkout has not been run. A to C were rebuilt in the working tree
   only (runs R1 to R7). In the working tree, `signoff run --release` passed
   on A, C and D13 at commit 388c7ce (record 19 of 19 each), and on B and B1
-  at commit 117bf1b, whose databases are unchanged since. The release run
-  leaves out the kit's extra DRC rules at this size; D13's `--record`
-  run ran them and passed.
-- D takes its own insertion delays (latest 2.65 ns slow, 1.20 ns fast,
+  at commit 117bf1b, whose databases are unchanged since; it was not run on
+  D18. The release run leaves out the kit's extra DRC rules at this size;
+  D18's `--record` run ran them and passed.
+- D takes its own insertion delays (latest 2.89 ns slow, 1.30 ns fast,
   against C's 2.09 and 0.94 ns), so the chip re-times with D's views
   (Lacewing-MCTX integration, Derivative D).
 - The hold-buffer share counts the repairs' `hold*` cells by name and
-  leaves out the routed stage's 46 `eco_hold` delay cells of D, and the 12
+  leaves out the routed stage's 84 `eco_hold` delay cells of D, and the 19
   `eco_clock_delay` cells of its later clock branches, which are clock
   cells.
 - `make ci` also synthesizes B1's RTL and runs C's and D's flows through
   placement with `signoff run --early` on each; `.ci/run` on a clean clone
-  of commit 388c7ce, with an empty HOME, passed in 26.3 min.
+  of commit 396b621 (the last commit that changed code or checks), with an
+  empty HOME, passed in 20.1 min.
 
 ## Documents
 
