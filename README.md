@@ -163,10 +163,12 @@ What is open:
   went on the SRAM pins); and the spare reach is 256.8 um against 225 um
   at the east end of the row between u_context and u_symbol_buffer.
 - D's setup passes by 21 ps and its hold by 10 ps, and its worst clock-pin
-  slew at the typical corner is 148.2 ps against sign-off's 150 ps
-  (registers of the sum and engine gates' trees whose leaf nets grew when
-  the routed ECO stage legalized a resized register up to 84.5 um from its
-  place). The 19 later clock branches, the cell swap and the named hold
+  slew at the typical corner is 148.2 ps against sign-off's 150 ps (D13
+  read 123.6 ps): at `u_ifft.total_i[3]` to `[6]`, which the sum gate's
+  tree buffer `clkbuf_5_1_0_u_ifft.sum_clk` drives from about 430 um away,
+  and at the `w_im_digits` registers of an engine leaf, one of which the
+  routed ECO stage upsized and legalized 84.5 um from its place. The 19
+  later clock branches, the cell swap and the named hold
   cell were chosen by hand on sign-off's parasitics of runs R6, D12 and
   D16, since the flow's own extraction carries the nominal capacitance of
   the extraction rules, while sign-off reads the slow corner with 1.12
