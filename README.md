@@ -165,7 +165,7 @@ What is open:
 - D's setup passes by 21 ps and its hold by 10 ps, and its worst clock-pin
   slew at the typical corner is 148.2 ps against sign-off's 150 ps (D13
   read 123.6 ps): at `u_ifft.total_i[3]` to `[6]`, which the sum gate's
-  tree buffer `clkbuf_5_1_0_u_ifft.sum_clk` drives from about 430 um away,
+  tree buffer `clkbuf_5_1_0_u_ifft.sum_clk` drives from more than 400 um away,
   and at the `w_im_digits` registers of an engine leaf, one of which the
   routed ECO stage upsized and legalized 84.5 um from its place. The 19
   later clock branches, the cell swap and the named hold
