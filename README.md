@@ -196,9 +196,10 @@ What is open:
   clean checkout has not been run. A to C were rebuilt in the working tree
   only (runs R1 to R7). In the working tree, `signoff run --release` passed
   on A, C and D13 at commit 388c7ce (record 19 of 19 each), and on B and B1
-  at commit 117bf1b, whose databases are unchanged since; it was not run on
-  D18. The release run leaves out the kit's extra DRC rules at this size;
-  D18's `--record` run ran them and passed.
+  at commit 117bf1b, whose databases are unchanged since, and on D18 at
+  commit 98d76c9 (30 passed, record 19 of 19). The release run leaves out
+  the kit's extra DRC rules at this size; D18's `--record` run ran them
+  and passed.
 - D takes its own insertion delays (latest 2.89 ns slow, 1.30 ns fast,
   against C's 2.09 and 0.94 ns), so the chip re-times with D's views
   (Lacewing-MCTX integration, Derivative D).
