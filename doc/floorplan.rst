@@ -1139,8 +1139,8 @@ the stage's repair and before its incremental route, and legalizes them
 alone (``flow/macro_diodes.tcl``, ``MACRO_PIN_DIODES`` in
 ``flow/settings_d.mk``). In run D18 the 1,758 input diodes stand within
 14.3 um of their pins and the 365 load diodes within 15.1 um; the routed
-ECO stage added two at u_pfb_bank0's clock input and 26 at the macro output
-buffers that it inserted, where its own edits left a pin without a diode
+ECO stage added two at the clock inputs of u_pfb_bank0 and u_pfb_bank1 and
+26 at the macro output buffers that it inserted, where its own edits left a pin without a diode
 within 20 um. The strips now hold the diodes, a few other cells and fill,
 with cells on 15.9 to 19.0% of their row area (D18); the floorplan check
 holds a routed database of D to the 50% cap by that area. The stricter deck finds no marker on D18.

@@ -4,10 +4,9 @@ Back end 17: diodes at D's macro edges
 The kit's antenna deck, with a driver or a diode counted only from the metal
 that joins it (``make antenna-strict``, Lacewing-MCTX test checks, Stricter
 antenna deck), found 10 markers over a ratio of 220 in D13's layout, the
-worst 237.8 (``Ant.b_TopMetal2``) on gates inside u_pfb_bank2's outline.
-The same deck on a measurement of the merged GDS puts
-``u_pfb.u_pfb_bank2.u_macro/A_ADDR[5]`` at 239 on Metal3 against the
-technology's 200. Sign-off's own antenna check and the flow's
+worst 237.8 (``Ant.b_TopMetal2``) on gates inside u_pfb_bank2's outline,
+against the technology's limit of 200 (a ratio up to 220 stands). Sign-off's
+own antenna check and the flow's
 ``check_antennas`` see neither the metal nor the gates inside an SRAM; the
 SRAM's own wire behind an input pin takes up to 41% of the limit, and a net
 that reaches its driver only through a higher metal has no protection on
@@ -38,7 +37,8 @@ macro inputs and 365 at gates that macro outputs drive. 1,208 of the 1,758
 inputs are tied off (BIST inputs and byte masks), by tie cells mostly 20 to
 50 um away. The legalizer put the input diodes 10 to 74 um from their pins (1,204
 of them over 40 um), because the strips along the pin edges were empty and
-closed to it (below), and the rows beyond them were full. The stricter deck
+closed to it (below), and the rows just beyond them were nearly full (405
+of 417 um of cells in the row under u_pfb_coef's strip). The stricter deck
 then found 10 markers, all at 213.6, on two gates inside u_pfb_coef, which
 stand, but sign-off failed on three items::
 
@@ -47,8 +47,8 @@ stand, but sign-off failed on three items::
     fail setup/func/slow_1p08V_125C: -0.00029 ns (at least 0), u_frame_seq.frame_odd$_DFFE_PN0P_/Q to u_ifft.wdata[41]$_SDFF_PN0_/D
 
 The ECO stage took the wires off the 2,628 nets whose pins changed and
-routed them again; the diode far from its pin added its own wire to each
-SRAM net, and the rerouted nets came out longer. D14's sign-off was stopped
+routed them again after its repair, and the diode far from its pin added
+its own wire to each SRAM net. D14's sign-off was stopped
 after these results, before its DRC.
 
 Every pin edge strip (``PIN_STRIP``, 20 um, laid as a placement blockage
@@ -63,7 +63,7 @@ deck found no marker at all, but sign-off failed on the placement check
 rows), on the slew of six SRAM inputs (0.782 ns at u_pfb_coef A_DIN[7],
 whose driver stands 380 um away), the load of two SRAM outputs (104.4 fF at
 u_ifft_buf1 A_DOUT[48]) and setup (-0.091 ns). Cells that the stage had
-resized were legalized into the open strips too (``wire4812`` 34 um from
+resized were legalized into the open strips too (``wire4812`` 27.5 um from
 its place). A trial outside the build folder that legalized the diodes
 alone, after the stage's other cells, read on the flow's extraction setup
 +0.073 ns, hold -0.032 ns and 0.07 pF on u_ifft_buf1 A_DOUT[59]: the
@@ -87,8 +87,9 @@ a diode within 20 um (``MACRO_DIODE_REACH``). ``flow/settings_d.mk`` sets
 
 D16: the global-route stage placed 1,758 input diodes within 14.3 um of
 their pins and 365 load diodes within 15.1 um; the routed ECO stage added
-two at u_pfb_bank0's clock input (its SRAM clock head was changed there)
-and 26 at the macro output buffers it inserted, and routed 678 nets again.
+two at the clock inputs of u_pfb_bank0 and u_pfb_bank1, whose nets its
+macro clock plan had changed, and 26 at the macro output buffers it
+inserted, and routed 678 nets again.
 Sign-off passed every check but setup: electrical, placement, antenna, DRC
 and LVS clean, hold +0.005 ns, 47.57 mW, and::
 
@@ -125,8 +126,8 @@ of setup).
 D18 is ``make gds-d`` with that entry.
 Its routed ECO stage put the 19 clock delay cells, swapped ``hold12014``,
 put the hold cell at wdata[18]'s scan input, added 83 hold delay cells in
-its own repair, two diodes at u_pfb_bank0's clock input and 26 at the macro
-output buffers, and routed 702 nets again. Sign-off
+its own repair, two diodes at the clock inputs of u_pfb_bank0 and
+u_pfb_bank1 and 26 at the macro output buffers, and routed 702 nets again. Sign-off
 (``signoff run signoff/lacewing_mctx_d.toml --record``) gave::
 
     SIGNOFF PASS lacewing_mctx-d: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
