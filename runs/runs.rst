@@ -207,7 +207,7 @@ D14  diodes at the macro edges in the routed ECO      sign-off, FAIL     -0.0003
 D15  D14 with the pin strips off during the ECO       sign-off, FAIL     -0.091 ns    -0.095 ns    +0.007 ns    0         --
 D16  diodes before global routing, strips off         sign-off, FAIL     -0.091 ns    -0.255 ns    +0.005 ns    0         47.57 mW
 D17  D16 with later clock branches and a cell swap    sign-off, FAIL     +0.034 ns    0            -0.0003 ns   0         --
-D18  D17 with a hold cell at wdata[18]'s scan input   sign-off, PASS     +0.021 ns    0            +0.010 ns    0         DPOWER
+D18  D17 with a hold cell at wdata[18]'s scan input   sign-off, PASS     +0.021 ns    0            +0.010 ns    0         47.59 mW
 R9   A and C rebuilt with the diode and swap steps    gds                same DEFs    --           --           --        --
 ===  ===============================================  =================  ===========  ===========  ===========  ========  ===========
 
